@@ -378,7 +378,10 @@ Decompressor
       inject has chan_in[c] at bit 8c, for c = 0..3, and 0 elsewhere
 
 Phase shifter
-   Chain input ``n`` (0 to 63) is ``D[n % 32] ^ D[(7n + 3) % 32] ^ D[(13n + 11) % 32]``.
+   Chain input ``n`` (0 to 63), with ``h = n / 32`` (0 or 1), is
+   ``D[n % 32] ^ D[(n + 5 + 4h) % 32] ^ D[(n + 13 + 9h) % 32]``. The two
+   halves use tap distances 5 and 13, and 9 and 22, so every chain gets its
+   own set of three taps and no two chains receive the same stream.
 
 Mask
    A 64-bit register ``M``, cleared by the tile reset. In each step with

@@ -91,7 +91,7 @@ package ct_model_pkg;
   function automatic logic [CHAIN_COUNT-1:0] phase_shifter(logic [31:0] state);
     logic [CHAIN_COUNT-1:0] chains;
     for (int n = 0; n < CHAIN_COUNT; n++)
-      chains[n] = state[n % 32] ^ state[(7*n + 3) % 32] ^ state[(13*n + 11) % 32];
+      chains[n] = state[n % 32] ^ state[(n + 5 + 4*(n/32)) % 32] ^ state[(n + 13 + 9*(n/32)) % 32];
     return chains;
   endfunction
 

@@ -33,10 +33,12 @@ set_propagated_clock [all_clocks]
 
 # repair
 # Hold is repaired at both corners with a margin, since flat timing of the
-# cluster reads hold inside a tile a few ps worse than the tile alone.
-repair_design
+# cluster reads hold inside a tile a few ps worse than the tile alone. Slew
+# keeps a tenth of its limit free, because the routed Booth select nets came
+# out 1% over it at FF with no margin.
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 5 -skip_last_gasp
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -26,9 +26,9 @@ global_route -congestion_iterations 100 -congestion_report_file $reports/6_conge
 estimate_parasitics -global_routing
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $reports/6_groute_setup_ss.txt
 global_route -start_incremental
-repair_design
+repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp
-repair_timing -hold -hold_margin 8
+repair_timing -hold -hold_margin 12
 detailed_placement
 check_placement -verbose
 global_route -end_incremental -congestion_report_file $reports/6_congestion_repaired.rpt

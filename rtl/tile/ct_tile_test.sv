@@ -56,10 +56,14 @@ module ct_tile_test
   end
 
   // phase shifter and chain joins
+  // The second half of the chains takes other tap distances, so that no two
+  // chains receive the same stream and cancel in the compactor.
   for (genvar n = 0; n < CHAINS; n++) begin : g_chain
+    localparam int HALF = n / STATE_WIDTH;
+
     assign chain_in[n] = decompressor_q[n % STATE_WIDTH]
-                       ^ decompressor_q[(7*n + 3) % STATE_WIDTH]
-                       ^ decompressor_q[(13*n + 11) % STATE_WIDTH];
+                       ^ decompressor_q[(n + 5 + 4*HALF) % STATE_WIDTH]
+                       ^ decompressor_q[(n + 13 + 9*HALF) % STATE_WIDTH];
 
     ct_scan_link u_link (
       .scan_in (chain_in[n]),
