@@ -12,17 +12,17 @@ include flow/cluster/cluster.mk
 include checks/checks.mk
 include checks/scan_sta.mk
 
-# checks of every landing, run with make -j
+# checks of every landing, run with make -j; coverage joined at the RTL freeze
 ci: lock xstate-rtl function-cluster function-tile tile-ci tile-early cluster-ci cluster-check
 
 lock:
 	signoff lock
 
 function-cluster:
-	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/cluster-function
+	signoff run signoff/cluster.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/cluster-function
 
 function-tile:
-	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants --out build/ci/tile-function
+	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/tile-function
 
 clean:
 	rm -rf build/tile build/cluster build/ci build/checks build/signoff build/kit
