@@ -77,7 +77,7 @@ runs/index.rst.
 ==========================  ===================================================
  view                        source
 ==========================  ===================================================
- tile GDS, LEF, Liberty       build/tile/7_final.gds, build/tile/views/
+ tile GDS, LEF, Liberty       build/tile/7_final.gds, build/tile/views_final/
  cluster GDS                  build/cluster/7_final.gds
  netlists                     build/tile/7_final.v, build/cluster/7_final.v
  parasitics                   build/tile/7_final_*.spef, build/cluster/7_final_*.spef

@@ -79,29 +79,193 @@ foreach inst [$block getInsts] {
 set tile_pins [lsort -real -index 1 $tile_pins]
 
 # clock gates
-# The top's gates each drive a few hundred registers spread along the strip.
-# ICGx1 drives the wire to its subtree with a slow edge, so every top gate
-# is taken to ICGx4 of the same flavour before the tree is built.
+# A gate with a few hundred registers along the strip needs a deep subtree
+# of its own, whose latency the tree builder does not balance against the
+# other gates (the input gate's registers came 99 ps after the mean). Each
+# gate is therefore split by location into copies with the same enables, one
+# for every group of at most gate_group registers, and each copy is placed at
+# its group's centre, so that every top register sits one gate below the
+# common tree. Every gate becomes ICGx4 of its flavour.
+set gate_group 16
+set gate_spread 30
+
+proc split_sinks {sinks limit spread} {
+  set xs {}
+  set ys {}
+  foreach sink $sinks {
+    lappend xs [lindex $sink 1]
+    lappend ys [lindex $sink 2]
+  }
+  set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+  set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $limit && $width + $height <= $spread} {
+    return [list $sinks]
+  }
+  set sorted [lsort -real -index [expr {$width >= $height ? 1 : 2}] $sinks]
+  set half [expr {[llength $sorted] / 2}]
+  return [concat [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $limit $spread] \
+                 [split_sinks [lrange $sorted $half end] $limit $spread]]
+}
+
+set gate_copies 0
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^ICGx1_ASAP7_75t_(\w+)$} $master -> flavour]} {
-    $inst swapMaster [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+  if {![regexp {^ICGx\d+_ASAP7_75t_(\w+)$} $master -> flavour]} continue
+  set gate_master [[ord::get_db] findMaster ICGx4_ASAP7_75t_$flavour]
+  $inst swapMaster $gate_master
+  if {[$inst getPlacementStatus] eq "FIRM"} continue
+  set output [[$inst findITerm GCLK] getNet]
+  set sinks {}
+  foreach iterm [$output getITerms] {
+    if {[$iterm isInputSignal]} {
+      lassign [$iterm getAvgXY] found x y
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  set copy 0
+  foreach group [split_sinks $sinks $gate_group [expr {$gate_spread * $dbu}]] {
+    set x 0.0
+    set y 0.0
+    foreach sink $group {
+      set x [expr {$x + [lindex $sink 1] / double([llength $group])}]
+      set y [expr {$y + [lindex $sink 2] / double([llength $group])}]
+    }
+    if {$copy == 0} {
+      set gate $inst
+    } else {
+      set gate [odb::dbInst_create $block $gate_master [$inst getName]_copy$copy]
+      foreach pin {CLK ENA SE} {
+        [$gate findITerm $pin] connect [[$inst findITerm $pin] getNet]
+      }
+      set net [odb::dbNet_create $block [$output getName]_copy$copy]
+      $net setSigType CLOCK
+      [$gate findITerm GCLK] connect $net
+      foreach sink $group {
+        [lindex $sink 0] disconnect
+        [lindex $sink 0] connect $net
+      }
+      incr gate_copies
+    }
+    $gate setLocation [expr {round($x)}] [expr {round($y)}]
+    $gate setPlacementStatus PLACED
+    incr copy
+  }
+}
+puts "clock gates: $gate_copies copies added"
+global_connect
+lift_into_strip
+detailed_placement -max_displacement {60 100}
+
+# tree of the top's core clock
+# Every core-clock sink of the top (the gate copies and the ungated
+# registers) lies in the strip or the end regions, along a line 640 um long.
+# The tree halves that line geometrically, level by level, to the same depth
+# everywhere, and puts each buffer at the middle of its segment, so every
+# path has the same number of buffers and, level for level, the same wire.
+# Only the leaves' loads differ. The tree builder, given these sinks,
+# reached the gates 100 ps apart, and its buffers over the tiles were moved
+# into the strip afterwards.
+set strip_depth 6
+
+proc build_strip_tree {name sinks input_net low high depth} {
+  global dbu
+  set y 0.0
+  foreach sink $sinks {
+    set y [expr {$y + [lindex $sink 2] / double([llength $sinks])}]
+  }
+  set middle [expr {($low + $high) / 2.0}]
+  set net [clock_buffer $name [expr {$middle / $dbu}] [expr {$y / $dbu}] $input_net]
+  if {$depth == 0} {
+    build_count_tree $name $sinks $net $::strip_leaf_depth
+    return
+  }
+  set west {}
+  set east {}
+  foreach sink $sinks {
+    if {[lindex $sink 1] < $middle} {
+      lappend west $sink
+    } else {
+      lappend east $sink
+    }
+  }
+  if {[llength $west] > 0} {
+    build_strip_tree ${name}_0 $west $net $low $middle [expr {$depth - 1}]
+  }
+  if {[llength $east] > 0} {
+    build_strip_tree ${name}_1 $east $net $middle $high [expr {$depth - 1}]
   }
 }
 
-# clock trees of the top
-# The core clock reaches the top's clock gates and registers, tclk and pclk
-# their own. Buffers are of the first flavour, so none counts towards the
-# SLVT share. Dummy loads are left out: the builder picks them from every
-# loaded library, and one from the FF corner's has no master in the database
+# Below each segment, the sinks are halved by count to a fixed depth, so
+# that no buffer of the dense end regions drives more than strip_leaf
+# sinks and every path still has the same number of buffers.
+set strip_leaf 6
+
+proc build_count_tree {name sinks input_net depth} {
+  if {$depth == 0} {
+    foreach sink $sinks {
+      [lindex $sink 0] connect $input_net
+    }
+    return
+  }
+  set x 0.0
+  set y 0.0
+  foreach sink $sinks {
+    set x [expr {$x + [lindex $sink 1] / double([llength $sinks])}]
+    set y [expr {$y + [lindex $sink 2] / double([llength $sinks])}]
+  }
+  set sorted [lsort -real -index [expr {$depth % 2 ? 1 : 2}] $sinks]
+  set half [expr {([llength $sorted] + 1) / 2}]
+  foreach part [list [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]] side {a b} {
+    if {[llength $part] == 0} continue
+    set px 0.0
+    set py 0.0
+    foreach sink $part {
+      set px [expr {$px + [lindex $sink 1] / double([llength $part])}]
+      set py [expr {$py + [lindex $sink 2] / double([llength $part])}]
+    }
+    set net [clock_buffer ${name}$side [expr {$px / $::dbu}] [expr {$py / $::dbu}] $input_net]
+    build_count_tree ${name}$side $part $net [expr {$depth - 1}]
+  }
+}
+
+set strip_sinks {}
+foreach iterm [$root_net getITerms] {
+  if {[$iterm isInputSignal]} {
+    lassign [$iterm getAvgXY] found x y
+    lappend strip_sinks [list $iterm $x $y]
+    $iterm disconnect
+  }
+}
+set die [$block getDieArea]
+set densest 0
+set segment [expr {double([$die dx]) / (1 << $strip_depth)}]
+foreach sink $strip_sinks {
+  dict incr segment_count [expr {int(([lindex $sink 1] - [$die xMin]) / $segment)}]
+}
+foreach {index count} $segment_count {
+  set densest [expr {max($densest, $count)}]
+}
+set strip_leaf_depth [expr {max(0, int(ceil(log(double($densest) / $strip_leaf) / log(2))))}]
+build_strip_tree clkstrip $strip_sinks $root_net [$die xMin] [$die xMax] $strip_depth
+puts "strip tree: [llength $strip_sinks] sinks, depth $strip_depth and $strip_leaf_depth, densest segment $densest"
+
+# clock trees of the other clocks
+# The builder takes only the nets named here, so the strip tree is kept.
+# Buffers are of the first flavour, so none counts towards the SLVT share.
+# Dummy loads are left out: the builder picks them from every loaded
+# library, and one from the FF corner's has no master in the database
 # (CTS-0118).
 repair_clock_inverters
 clock_tree_synthesis \
+  -clk_nets {clk tclk pclk} \
   -root_buf [kit_cell BUFx12f] \
   -buf_list [list [kit_cell BUFx4f] [kit_cell BUFx8] [kit_cell BUFx12f]] \
   -sink_clustering_enable \
   -dont_use_dummy_load \
   -repair_clock_nets
+lift_into_strip
+detailed_placement -max_displacement {60 100}
 
 # tile spine
 # The eight clock pins lie on one line at the tile pitch, so a binary tree

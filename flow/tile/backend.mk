@@ -45,20 +45,21 @@ $(TILE_BUILD)/7_final.gds: $(TILE_BUILD)/7_final.def $(TILE_LYT)
 	@grep -E "ERROR|All LEF cells" $(TILE_LOGS)/7_gds.log
 tile-gds: $(TILE_BUILD)/7_final.gds
 
-# Views of the routed tile, under the names that the cluster's flow reads.
-# views.tcl times the routed tile with its SPEF and propagated clock, and
-# writes each file under a temporary name before moving it into place.
+# Views of the routed tile for the top's clock tree, routing and sign-off.
+# They go to a folder of their own, so that the placed views, which the top
+# places against, never replace them. views.tcl times the routed tile with
+# its SPEF and propagated clock, one corner a session, and writes each file
+# under a temporary name before moving it into place.
+TILE_FINAL_VIEWS := $(TILE_BUILD)/views_final
 TILE_FINAL_VIEW_ENV := TILE_VIEW_SOURCE=$(TILE_BUILD)/7_final.odb TILE_VIEW_SPEF=$(TILE_BUILD)/7_final_CORNER.spef \
-  TILE_VIEW_FOLDER=$(TILE_BUILD)/views
+  TILE_VIEW_FOLDER=$(TILE_FINAL_VIEWS)
 $(eval $(call tile_stamp,final_views,$(TILE_BUILD)/7_final.odb $(TILE_FINAL_SPEF) $(TILE_COMMON) \
   constraints/tile_views.sdc flow/tile/views.tcl))
-$(TILE_BUILD)/stamps/final_views.done: $(TILE_BUILD)/stamps/final_views
+$(TILE_FINAL_VIEWS)/ct_tile_%.lib: $(TILE_BUILD)/stamps/final_views
+	$(call tile_run,TILE_CORNER=$* $(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_$*)
+$(TILE_FINAL_VIEWS)/ct_tile.lef: $(TILE_BUILD)/stamps/final_views
 	$(call tile_run,$(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_lef)
-	$(call tile_run,TILE_CORNER=SS $(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_SS)
-	$(call tile_run,TILE_CORNER=TT $(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_TT)
-	$(call tile_run,TILE_CORNER=FF $(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_FF)
-	@touch $@
-tile-final-views: $(TILE_BUILD)/stamps/final_views.done
+tile-final-views: $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_VIEWS)/ct_tile_$(corner).lib) $(TILE_FINAL_VIEWS)/ct_tile.lef
 
 # the whole sign-off of the tile
 tile-signoff: $(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.gds
