@@ -273,6 +273,120 @@ foreach entry $tiles {
 }
 puts "clamps on tile outputs: $clamps"
 
+# scan chains
+# Each chain is traced back from its link buffer through buffers and scan
+# flops to its chan_in port. Every flop of the datapath units but the
+# partial-sum clamp enable is a scan flop on exactly one chain, and every
+# scan enable comes from the net that enables the units' clock gates.
+set datapath {u_input u_skew_spine u_stall u_output_queue}
+set unscanned {u_skew_spine.psum_clamp_en*}
+
+proc driver_of {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+proc is_buffer {inst} {
+  return [regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]
+}
+
+proc source_net {net} {
+  while {[set driver [driver_of $net]] ne "NULL" && [is_buffer [$driver getInst]]} {
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return $net
+}
+
+proc scan_expected {name} {
+  global datapath unscanned
+  foreach pattern $unscanned {
+    if {[string match $pattern $name]} {
+      return 0
+    }
+  }
+  return [expr {[lindex [split $name .] 0] in $datapath}]
+}
+
+set scan_flops [dict create]
+set enables [dict create]
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  set name [string map {\\ ""} [$inst getName]]
+  if {[string match SDFH* $master]} {
+    dict set scan_flops $inst 0
+    dict set enables [[source_net [[$inst findITerm SE] getNet]] getName] 1
+    if {![scan_expected $name]} {
+      fail "$name is a scan flop outside the scanned units"
+    }
+  } elseif {[regexp {^(DFF|DHL|DLL)} $master] && [scan_expected $name]} {
+    fail "$name ($master) in a scanned unit is not a scan flop"
+  } elseif {[string match ICG* $master] && [lindex [split $name .] 0] in $datapath} {
+    dict set enables [[source_net [[$inst findITerm SE] getNet]] getName] 1
+  }
+}
+if {[dict size $enables] != 1} {
+  fail "scan flops and datapath clock gates take [dict size $enables] enables: [dict keys $enables]"
+}
+
+set lengths [dict create]
+foreach link [$block getInsts] {
+  if {![regexp {^g_chain\\?\[(\d+)\\?\]\.u_scan_link\.u_buffer$} [$link getName] -> index]} continue
+  set length 0
+  set net [[$link findITerm A] getNet]
+  set start ""
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      set start [[lindex [$net getBTerms] 0] getName]
+      break
+    }
+    set driver [driver_of $net]
+    if {$driver eq "NULL"} break
+    set inst [$driver getInst]
+    if {[string match SDFH* [[$inst getMaster] getName]]} {
+      if {[dict get $scan_flops $inst]} {
+        fail "chain $index meets [$inst getName], which is on another chain"
+        break
+      }
+      dict set scan_flops $inst 1
+      incr length
+      set net [[$inst findITerm SI] getNet]
+    } elseif {[is_buffer $inst]} {
+      set net [[$inst findITerm A] getNet]
+    } else {
+      fail "chain $index passes [$inst getName] ([[$inst getMaster] getName])"
+      break
+    }
+  }
+  if {![regexp {^chan_in\\?\[(\d+)\\?\]$} $start -> port] || $port != $index} {
+    fail "chain $index does not start at chan_in\[$index\]"
+  }
+  dict set lengths $index $length
+}
+if {[lsort -integer [dict keys $lengths]] ne {0 1 2 3 4 5 6 7}} {
+  fail "scan links found for chains [lsort -integer [dict keys $lengths]], expected 0 to 7"
+}
+if {[dict size $lengths] > 0} {
+  set shortest [tcl::mathfunc::min {*}[dict values $lengths]]
+  set longest [tcl::mathfunc::max {*}[dict values $lengths]]
+  if {$longest - $shortest > 1} {
+    fail "chains hold $shortest to $longest flops, more than one apart"
+  }
+  puts "scan chains: [dict size $lengths] of $shortest to $longest flops"
+}
+set left 0
+dict for {inst stitched} $scan_flops {
+  if {!$stitched} {
+    incr left
+  }
+}
+if {$left > 0} {
+  fail "$left of [dict size $scan_flops] scan flops are on no chain"
+}
+
 if {[llength $failures] > 0} {
   puts "floorplan check: FAIL, [llength $failures] findings"
   exit 1

@@ -4,6 +4,11 @@ design = "design.json"
 # times the default time-outs.
 patience = 3
 
+# The routed tile's views. CI's early runs, which come before the tile is
+# routed, point this at the placed tile's views.
+[vars]
+tile_views = "build/tile/views_final"
+
 [files]
 synth = "build/cluster/1_synth.v"
 odb = "build/cluster/7_final.odb"
@@ -31,8 +36,8 @@ sdc = ["constraints/cluster_clocks.sdc", "constraints/cluster_tiles_off.sdc"]
 
 [[macro]]
 name = "ct_tile"
-lef = "build/tile/views/ct_tile.lef"
-lib = { slow = "build/tile/views/ct_tile_SS.lib", typical = "build/tile/views/ct_tile_TT.lib", fast = "build/tile/views/ct_tile_FF.lib" }
+lef = "$tile_views/ct_tile.lef"
+lib = { slow = "$tile_views/ct_tile_SS.lib", typical = "$tile_views/ct_tile_TT.lib", fast = "$tile_views/ct_tile_FF.lib" }
 gds = "build/tile/7_final.gds"
 
 # Supplies are fed at the bumps, each at the M9 straps of its rail under its
@@ -51,6 +56,16 @@ sources.VSS = [["M9", 99.600, 34.805], ["M9", 91.600, 34.805], ["M9", 195.600, 3
   ["M9", 499.600, 34.805], ["M9", 491.600, 34.805], ["M9", 595.600, 34.805], ["M9", 587.600, 34.805],
   ["M9", 147.600, 84.805], ["M9", 139.600, 84.805], ["M9", 251.600, 84.805], ["M9", 243.600, 84.805],
   ["M9", 451.600, 84.805], ["M9", 443.600, 84.805], ["M9", 547.600, 84.805], ["M9", 539.600, 84.805]]
+
+# The datapath units' flops become scan flops after synthesis, and eight
+# chains are stitched between chan_in and the scan links, which the RTL joins
+# directly. With test_se at 0 every scan flop takes its functional input. The
+# links' inputs are held because, with TEST.TOP_CHAINS set, chan_out shows the
+# chains in the layout and chan_in in the RTL.
+[[inserted]]
+hold = { test_se = 0, "g_chain*.u_scan_link.u_buffer/A" = 0 }
+stage = "layout"
+reason = "the top's scan flops and chains are inserted after synthesis, between chan_in and the scan links, which the RTL joins directly"
 
 # register map
 # Address bits 1:0 are ignored, and no writable register holds these data

@@ -10,6 +10,12 @@ CLUSTER_TILE_VIEWS := build/tile/views
 CLUSTER_TILE_LEF := $(CLUSTER_TILE_VIEWS)/ct_tile.lef
 CLUSTER_TILE_LIBS := $(CLUSTER_TILE_VIEWS)/ct_tile_SS.lib $(CLUSTER_TILE_VIEWS)/ct_tile_FF.lib
 
+# The top is placed against the placed tile's views, and its clock tree,
+# routing and sign-off run on the routed tile's.
+CLUSTER_FINAL_VIEWS := build/tile/views_final
+CLUSTER_FINAL_LEF := $(CLUSTER_FINAL_VIEWS)/ct_tile.lef
+CLUSTER_FINAL_LIBS := $(foreach corner,SS TT FF,$(CLUSTER_FINAL_VIEWS)/ct_tile_$(corner).lib)
+
 CLUSTER_STA_UNMATCHED := "WARNING STA-[0-9]+\] [a-z/ ]+ '[^']*' not found"
 
 CLUSTER_YOSYS := TMPDIR=/tmp yosys
@@ -32,7 +38,7 @@ define cluster_run
 	@$(1) > $(CLUSTER_LOGS)/$(2).log 2>&1 || (tail -n 30 $(CLUSTER_LOGS)/$(2).log; exit 1)
 endef
 
-.PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-place cluster-image \
+.PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image \
   cluster-check cluster-early cluster-ci cluster-cts cluster-route cluster-final cluster-gds cluster-signoff
 
 # synthesis, with the tile as a black box
@@ -57,9 +63,17 @@ $(CLUSTER_BUILD)/3_pdn.odb: $(CLUSTER_BUILD)/stamps/pdn
 	$(call cluster_run,$(CLUSTER_OPENROAD) flow/cluster/pdn.tcl,3_pdn)
 cluster-pdn: $(CLUSTER_BUILD)/3_pdn.odb
 
-# placement
-$(eval $(call cluster_stamp,place,$(CLUSTER_BUILD)/3_pdn.odb $(CLUSTER_TILE_LIBS) $(CLUSTER_SDC) \
-  $(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/pins.tcl flow/cluster/views.tcl flow/cluster/strip.tcl))
+# scan flops in the datapath units
+$(eval $(call cluster_stamp,scan,$(CLUSTER_BUILD)/3_pdn.odb flow/cluster/scan.tcl))
+$(CLUSTER_BUILD)/3_scan.odb: $(CLUSTER_BUILD)/stamps/scan
+	$(call cluster_run,$(CLUSTER_OPENROAD) flow/cluster/scan.tcl,3_scan)
+	@grep -E "^scan:" $(CLUSTER_LOGS)/3_scan.log
+cluster-scan: $(CLUSTER_BUILD)/3_scan.odb
+
+# placement, with the scan stitching
+$(eval $(call cluster_stamp,place,$(CLUSTER_BUILD)/3_scan.odb $(CLUSTER_TILE_LIBS) $(CLUSTER_SDC) \
+  $(CLUSTER_COMMON) flow/cluster/place.tcl flow/cluster/stitch.tcl flow/cluster/pins.tcl flow/cluster/views.tcl \
+  flow/cluster/strip.tcl))
 $(CLUSTER_BUILD)/4_place.odb: $(CLUSTER_BUILD)/stamps/place
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/place.tcl,4_place)
 	@if grep -E $(CLUSTER_STA_UNMATCHED) $(CLUSTER_LOGS)/4_place.log | head -n 5 | grep .; then \
@@ -74,18 +88,18 @@ $(CLUSTER_BUILD)/reports/%.png: $(CLUSTER_BUILD)/%.odb flow/cluster/image.tcl
 cluster-image: $(CLUSTER_BUILD)/reports/4_place.png
 
 # clock trees, the tile spine, then setup and hold repair against them
-CLUSTER_BACKEND := $(CLUSTER_TILE_LIBS) $(CLUSTER_SDC) $(CLUSTER_COMMON) flow/cluster/views.tcl \
+CLUSTER_BACKEND := $(CLUSTER_FINAL_LIBS) $(CLUSTER_FINAL_LEF) $(CLUSTER_SDC) $(CLUSTER_COMMON) flow/cluster/views.tcl \
   flow/cluster/strip.tcl flow/cluster/summary.tcl
 $(eval $(call cluster_stamp,cts,$(CLUSTER_BUILD)/4_place.odb $(CLUSTER_BACKEND) flow/cluster/cts.tcl))
 $(CLUSTER_BUILD)/5_cts.odb: $(CLUSTER_BUILD)/stamps/cts
-	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl,5_cts)
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/cts.tcl,5_cts)
 	@cat $(CLUSTER_BUILD)/reports/5_cts_summary.txt
 cluster-cts: $(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BUILD)/reports/5_cts.png
 
 # global and detailed routing
 $(eval $(call cluster_stamp,route,$(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BACKEND) flow/cluster/route.tcl))
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/stamps/route
-	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/route.tcl,6_route)
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/route.tcl,6_route)
 	@cat $(CLUSTER_BUILD)/reports/6_route_summary.txt
 cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 
@@ -93,7 +107,7 @@ cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 CLUSTER_SPEF := $(foreach corner,SS TT FF,$(CLUSTER_BUILD)/7_final_$(corner).spef)
 $(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
 $(CLUSTER_BUILD)/7_final.odb: $(CLUSTER_BUILD)/stamps/final
-	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl,7_final)
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl,7_final)
 	@cat $(CLUSTER_BUILD)/reports/7_final_summary.txt
 $(CLUSTER_BUILD)/7_final.def $(CLUSTER_BUILD)/7_final.v $(CLUSTER_SPEF): $(CLUSTER_BUILD)/7_final.odb
 
@@ -106,7 +120,7 @@ CLUSTER_LYT := build/kit/asap7_cluster.lyt
 CLUSTER_TILE_GDS := build/tile/7_final.gds
 CLUSTER_CELL_GDS := $(foreach vt,L R SL,$(CLUSTER_KIT)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 CLUSTER_LEFS := $(CLUSTER_KIT)/lef/asap7_tech_1x_201209.lef \
-  $(foreach vt,L R SL,$(CLUSTER_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CURDIR)/$(CLUSTER_TILE_LEF)
+  $(foreach vt,L R SL,$(CLUSTER_KIT)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) $(CURDIR)/$(CLUSTER_FINAL_LEF)
 $(CLUSTER_LYT): $(CLUSTER_KIT)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(CLUSTER_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@.new
@@ -130,8 +144,8 @@ cluster-check: $(CLUSTER_BUILD)/4_place.odb
 	@tail -n 1 $(CLUSTER_LOGS)/check_floorplan.log
 
 cluster-early: $(CLUSTER_BUILD)/4_place.odb $(foreach corner,SS TT FF,$(CLUSTER_TILE_VIEWS)/ct_tile_$(corner).lib)
-	signoff run signoff/cluster.toml -j $(FLOW_THREADS) --early $(CLUSTER_BUILD)/4_place.odb --out $(CLUSTER_BUILD)/early
+	signoff run signoff/cluster.toml -j $(FLOW_THREADS) -D tile_views=$(CLUSTER_TILE_VIEWS) --early $(CLUSTER_BUILD)/4_place.odb --out $(CLUSTER_BUILD)/early
 
 # CI: synthesis and the constraints of every mode against its netlist
 cluster-ci: $(CLUSTER_BUILD)/1_synth.v $(CLUSTER_TILE_LEF) $(foreach corner,SS TT FF,$(CLUSTER_TILE_VIEWS)/ct_tile_$(corner).lib)
-	signoff run signoff/cluster.toml -j $(FLOW_THREADS) --early $(CLUSTER_BUILD)/1_synth.v --out $(CLUSTER_BUILD)/early_synth
+	signoff run signoff/cluster.toml -j $(FLOW_THREADS) -D tile_views=$(CLUSTER_TILE_VIEWS) --early $(CLUSTER_BUILD)/1_synth.v --out $(CLUSTER_BUILD)/early_synth

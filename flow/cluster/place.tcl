@@ -6,7 +6,7 @@ set build_dir build/cluster
 set report_dir $build_dir/reports
 file mkdir $report_dir
 
-read_db $build_dir/3_pdn.odb
+read_db $build_dir/3_scan.odb
 read_kit_liberty {SS FF}
 foreach corner {SS FF} {
   read_liberty -corner $corner [tile_liberty $corner]
@@ -37,6 +37,10 @@ set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 set tile_nets [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 set_dont_touch $tile_nets
 puts "dont_touch: [llength $tile_nets] nets driven by tile outputs"
+
+# The scan links are where the chains are cut in after global placement,
+# whose repair would otherwise remove them as plain buffers.
+set_dont_touch [get_cells g_chain*.u_scan_link.u_buffer]
 
 set clamps {}
 foreach tile $tiles {
@@ -146,6 +150,9 @@ global_placement -skip_io -density $density
 source flow/cluster/pins.tcl
 place_cluster_pins
 global_placement -density $density -timing_driven
+
+# scan chains
+source flow/cluster/stitch.tcl
 estimate_parasitics -placement
 
 # After global placement the soft blockages become hard ones for every later
@@ -181,6 +188,7 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 302 "$violations placement violations"
 }
+global_connect
 estimate_parasitics -placement
 
 write_db $build_dir/4_place.odb
@@ -208,6 +216,8 @@ foreach inst [$block getInsts] {
 puts $summary [format "cells: %d and 8 tiles, LVT %d, RVT %d, SLVT %d (%.1f%%)" $cells \
   [dict get $flavours L] [dict get $flavours R] [dict get $flavours SL] \
   [expr {100.0 * [dict get $flavours SL] / $cells}]]
+puts $summary [format "scan: %d flops in %d chains of %d to %d" \
+  $count $chain_count $shortest [expr {$shortest + ($longer > 0)}]]
 close $summary
 puts [read [open $report_dir/place_summary.txt]]
 

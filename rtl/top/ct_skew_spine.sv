@@ -157,11 +157,13 @@ module ct_skew_spine
 
   // partial-sum clamp enable
   // A copy of the last valid bit, so that the enable of the 256 clamps
-  // comes straight from a register.
+  // comes straight from a register. It holds while test_se is high, because
+  // the top's chains shift through stage_valid with this register's gate
+  // forced open, and a clamp enable must not move during shift.
   always_ff @(posedge control_clk[EAST / 2]) begin
     if (!rst_n)
       psum_clamp_en <= 1'b0;
-    else
+    else if (!test_se)
       psum_clamp_en <= stage_valid[EAST - 1] & (clamps_open | test_mode);
   end
 
