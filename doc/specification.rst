@@ -161,6 +161,17 @@ own registers. The skew left between tiles makes the partial-sum and daisy
 paths between tiles hold-critical at FF, so the tile's input hold budget
 covers the top's inter-tile skew and the hold buffers sit in the tile.
 
+The core clock reaches the tiles through a binary spine of equal wires, one
+leaf above each tile's clock pin. The top's own registers sit one clock gate
+below a second tree that runs along the strip. Each clock gate of the RTL is
+copied in the layout, one copy for at most 16 registers within 30 um, with
+the same enables, so no register is more than one gate and no buffer below
+the common tree. The strip tree halves the strip's length at every level to
+the same depth, then halves the sinks of each segment by count, so every
+path from the root to a gate copy has the same number of buffers. Buffers at
+the root delay the side that arrives first until the top's registers and the
+tiles' internal registers have the same mean arrival.
+
 Power
 -----
 
