@@ -51,7 +51,12 @@ set violations [check_placement -verbose]
 if {$violations > 0} {
   utl::error FLW 601 "$violations placement violations"
 }
-global_route -end_incremental -congestion_report_file $report_dir/6_congestion_repaired.rpt
+# The incremental router routes only the changed nets and gives up on the
+# overflow they leave (GRT-0116 after 221 hold buffers, where the first
+# route had needed four extra iterations to reach none), so every net is
+# routed again from scratch once the repair is done.
+global_route -end_incremental -allow_congestion
+global_route -congestion_iterations 100 -congestion_report_file $report_dir/6_congestion_repaired.rpt -verbose
 global_connect
 
 estimate_parasitics -global_routing
