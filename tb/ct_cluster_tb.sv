@@ -505,6 +505,7 @@ module ct_cluster_tb;
 
   // test logic model on tclk
   tile_test_t tile_test [TILE_COUNT];
+  chain_shape_t chain_shape [TILE_COUNT] = '{default: '0};
   logic [7:0] tile_channel [TILE_COUNT];
   logic [7:0] tile_channel_known [TILE_COUNT];
   logic tile_window [TILE_COUNT];
@@ -527,13 +528,51 @@ module ct_cluster_tb;
   logic test_top_chains = 0;
   logic [7:0] test_shift_length = '0;
 
+  // chain calibration
+  localparam int CALIBRATION_SAMPLES = 16;
+  localparam int CALIBRATION_SHIFTS = 4096;
+
+  typedef struct {
+    bit valid;
+    int tile;
+    int pass;
+    int shifts;
+  } sample_tag_t;
+
+  typedef struct {
+    int tile;
+    int pass;
+    int shifts;
+    logic [3:0] response;
+  } calibration_sample_t;
+
+  bit chains_calibrated = 0;
+  bit calibrating = 0;
+  int calibration_pass = -1;
+  int calibration_shifts [TILE_COUNT] = '{default: 0};
+  logic [CHAIN_COUNT-1:0] calibration_inputs [TILE_COUNT][CALIBRATION_SHIFTS];
+  logic [CHAIN_COUNT-1:0] calibration_chains [$];
+  calibration_sample_t calibration_samples [$];
+  sample_tag_t tile_channel_tag [TILE_COUNT];
+  sample_tag_t observed_tag = '{0, 0, 0, 0};
+
+  // chains whose shape differs between tiles, and chains that hold flip-flops
+  logic [CHAIN_COUNT-1:0] unmatched_chains = '0;
+  logic [CHAIN_COUNT-1:0] flop_chains = '0;
+
   function automatic void reset_tile_tests();
     for (int t = 0; t < TILE_COUNT; t++) begin
       tile_test[t] = TILE_TEST_RESET;
       tile_channel[t] = '0;
       tile_channel_known[t] = '0;
       tile_window[t] = 0;
+      tile_channel_tag[t] = '{0, 0, 0, 0};
     end
+  endfunction
+
+  function automatic void forget_chains();
+    for (int t = 0; t < TILE_COUNT; t++)
+      tile_test[t] = tile_forget(tile_test[t]);
   endfunction
 
   function automatic logic tile_window_in(int t);
@@ -561,18 +600,31 @@ module ct_cluster_tb;
     logic [7:0] channel_next [TILE_COUNT];
     logic [7:0] known_next [TILE_COUNT];
     logic window_next [TILE_COUNT];
+    sample_tag_t tag_next [TILE_COUNT];
     for (int t = 0; t < TILE_COUNT; t++) begin
       logic [7:0] channels = tile_channel_in(t);
+      logic [7:0] response_known;
       window_next[t] = tile_window_in(t);
-      channel_next[t] = tile_channel_out(tile_test[t], channels, test_daisy);
-      known_next[t] = tile_known_in(t);
-      if (step && window_next[t])
-        tile_test[t] = tile_step(tile_test[t], channels, test_mask_load);
+      channel_next[t] = tile_channel_out(tile_test[t], chain_shape[t], channels, test_daisy, response_known);
+      known_next[t] = tile_known_in(t) & response_known;
+      tag_next[t] = '{calibrating && !test_mask_load && !test_daisy, t, calibration_pass, calibration_shifts[t]};
+      if (calibrating)
+        calibration_inputs[t][calibration_shifts[t]] = phase_shifter(tile_test[t].decompressor);
+      if (step && window_next[t]) begin
+        tile_test[t] = tile_step(tile_test[t], chain_shape[t], channels, test_mask_load);
+        if (calibrating && !test_mask_load) begin
+          if (calibration_shifts[t] == CALIBRATION_SHIFTS - 1)
+            fail("chain calibration ran out of room");
+          else
+            calibration_shifts[t]++;
+        end
+      end
     end
     for (int t = 0; t < TILE_COUNT; t++) begin
       tile_channel[t] = channel_next[t];
       tile_channel_known[t] = known_next[t];
       tile_window[t] = window_next[t];
+      tile_channel_tag[t] = tag_next[t];
     end
   endfunction
 
@@ -601,8 +653,11 @@ module ct_cluster_tb;
         fail($sformatf("chan_out is %h, expected %h (bits %h checked)%s", chan_out, observed_channel, observed_known, note));
       end
     end
+    if (observed_tag.valid)
+      calibration_samples.push_back('{observed_tag.tile, observed_tag.pass, observed_tag.shifts, chan_out[3:0]});
 
     source = test_daisy ? TILE_COUNT - 1 : int'(test_observe);
+    observed_tag.valid = 0;
     if (fabric_reset) begin
       observed_channel = '0;
       observed_known = 8'hFF;
@@ -614,6 +669,7 @@ module ct_cluster_tb;
     end else begin
       observed_channel = tile_channel[source];
       observed_known = tile_channel_known[source];
+      observed_tag = tile_channel_tag[source];
     end
     channel_history.push_front(observed_channel);
     if (channel_history.size() > 12)
@@ -949,6 +1005,7 @@ module ct_cluster_tb;
   task automatic enter_test(logic daisy);
     stop_tclk();
     functional_checks = 0;
+    forget_chains();
     @(negedge clk);
     #(CLK_DRIVE);
     test_daisy = daisy;
@@ -959,6 +1016,8 @@ module ct_cluster_tb;
     test_se = 1;
     repeat (2) @(posedge clk);
     channel_checks = 1;
+    if (!daisy && chains_calibrated)
+      flush_chains();
   endtask
 
   // the fall of test_se releases a launch and a capture pulse on clk
@@ -968,6 +1027,10 @@ module ct_cluster_tb;
     #(CLK_DRIVE);
     test_se = 0;
     repeat (12) @(posedge clk);
+
+    // launch and capture pulses
+    tile_edge(0);
+    forget_chains();
     tile_edge(0);
     if (test_daisy)
       for (int t = 0; t < TILE_COUNT; t++)
@@ -980,6 +1043,8 @@ module ct_cluster_tb;
     #(CLK_DRIVE);
     test_se = 1;
     repeat (2) @(posedge clk);
+    if (!test_daisy && chains_calibrated)
+      flush_chains();
   endtask
 
   task automatic exit_test();
@@ -1002,23 +1067,39 @@ module ct_cluster_tb;
     return 0;
   endfunction
 
-  // every sample of a star burst is stepped by the group, in order
-  task automatic star_burst(int samples, int flip_sample = -1);
+  // Every sample of a star burst is stepped by the group, in order. The
+  // last one waits in the fabric register and is stepped at the first edge
+  // of the next burst, under that burst's MASK_LOAD (next_load). A mask load
+  // keeps unmatched chains masked, or loads load_mask exactly.
+  task automatic star_burst(int samples, int flip_sample = -1, int next_load = -1,
+                            logic [CHAIN_COUNT-1:0] load_mask = '0, bit load_exact = 0);
     int reference = reference_tile();
+    chain_shape_t shape = chain_shape[reference];
     tile_test_t predicted = tile_test[reference];
+    if (next_load < 0)
+      next_load = int'(test_mask_load);
     if (tile_window_in(reference))
-      predicted = tile_step(predicted, fabric_channel, test_mask_load);
+      predicted = tile_step(predicted, shape, fabric_channel, test_mask_load);
     for (int i = 0; i < samples; i++) begin
       logic [7:0] channels;
-      channels[3:0] = test_mask_load ? 4'($urandom & $urandom) : 4'($urandom);
-      if (test_mask_load || test_top_chains) begin
+      logic load = i == samples - 1 ? 1'(next_load) : test_mask_load;
+      if (load && load_exact)
+        channels[3:0] = mask_nibble(load_mask, i, samples - 1);
+      else if (load)
+        channels[3:0] = 4'($urandom & $urandom) | mask_nibble(unmatched_chains, i, samples - 1);
+      else
+        channels[3:0] = 4'($urandom);
+      if (load || test_top_chains) begin
         channels[7:4] = 4'($urandom);
       end else begin
-        channels[7:4] = tile_response(predicted);
+        logic [3:0] known;
+        channels[7:4] = tile_response(predicted, shape, known);
+        if (known != 4'hF)
+          fail($sformatf("model error: tile %0d compares chains that hold captured data", reference));
         if (i == flip_sample)
           channels[7:4] ^= 4'b0001 << $urandom_range(3);
       end
-      predicted = tile_step(predicted, channels, test_mask_load);
+      predicted = tile_step(predicted, shape, channels, load);
       chan_in = channels;
       tclk_run = 1;
       @(posedge tclk);
@@ -1029,8 +1110,11 @@ module ct_cluster_tb;
     #(1.0);
   endtask
 
-  // the first length samples are data, the rest padding outside every window
-  task automatic daisy_burst(int length, int padding, int flip_sample = -1);
+  // The first length samples are data, the rest padding outside every
+  // window. A daisy window always follows a capture, so its mask loads keep
+  // every chain with flip-flops masked, or load load_mask exactly.
+  task automatic daisy_burst(int length, int padding, int flip_sample = -1,
+                             logic [CHAIN_COUNT-1:0] load_mask = '0, bit load_exact = 0);
     tile_test_t predicted = tile_test[0];
     for (int t = 1; t < TILE_COUNT; t++)
       if (tile_test[t] != tile_test[0])
@@ -1038,14 +1122,19 @@ module ct_cluster_tb;
     for (int i = 0; i < length + padding; i++) begin
       logic [7:0] channels = 8'($urandom);
       if (i < length) begin
-        if (test_mask_load) begin
-          channels[3:0] = 4'($urandom & $urandom);
+        if (test_mask_load && load_exact) begin
+          channels[3:0] = mask_nibble(load_mask, i, length);
+        end else if (test_mask_load) begin
+          channels[3:0] = 4'($urandom & $urandom) | mask_nibble(unmatched_chains | flop_chains, i, length);
         end else begin
-          channels[7:4] = tile_response(predicted);
+          logic [3:0] known;
+          channels[7:4] = tile_response(predicted, chain_shape[0], known);
+          if (known != 4'hF)
+            fail("model error: a daisy pattern compares chains that hold captured data");
           if (i == flip_sample)
             channels[7:4] ^= 4'b0001 << $urandom_range(3);
         end
-        predicted = tile_step(predicted, channels, test_mask_load);
+        predicted = tile_step(predicted, chain_shape[0], channels, test_mask_load);
       end
       chan_in = channels;
       tclk_run = 1;
@@ -1059,8 +1148,11 @@ module ct_cluster_tb;
 
   function automatic logic [7:0] model_fails();
     logic [7:0] fails;
-    for (int t = 0; t < TILE_COUNT; t++)
+    for (int t = 0; t < TILE_COUNT; t++) begin
       fails[t] = tile_test[t].fail;
+      if (tile_test[t].fail_unknown)
+        fail($sformatf("model error: tile %0d compared a response that the model could not predict", t));
+    end
     return fails;
   endfunction
 
@@ -1079,6 +1171,224 @@ module ct_cluster_tb;
     cycles(200);
     stop_traffic();
     wait_drained();
+  endtask
+
+  // Captured data and functional clocks leave the chains unknown. Before a
+  // star pattern compares them, the chains of the group and of the observed
+  // tile are masked, shifted full of known data, and given their masks back.
+  task automatic flush_chains();
+    logic [7:0] group = test_group;
+    logic [2:0] observe = test_observe;
+    logic mask_load = test_mask_load;
+    logic [7:0] shift_length = test_shift_length;
+    logic [7:0] flushed = test_group | (8'h01 << test_observe);
+    logic [7:0] pending;
+    int reference = reference_tile();
+    logic [CHAIN_COUNT-1:0] masks [TILE_COUNT];
+    int longest = 1;
+    bit needed = 0;
+    if (test_top_chains)
+      return;
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      masks[t] = tile_test[t].mask | unmatched_chains;
+      if (flushed[t]) begin
+        int length = longest_chain(chain_shape[t]);
+        if (length > longest)
+          longest = length;
+        if (int'(tile_test[t].filled) < length || masks[t] != tile_test[t].mask)
+          needed = 1;
+      end
+    end
+    if (!needed)
+      return;
+
+    // mask every chain and shift known data in
+    write_test_register(flushed, observe, 1, 0, shift_length);
+    star_burst(17, -1, 0, '1, 1);
+    write_test_register(flushed, observe, 0, 0, shift_length);
+    star_burst(longest, -1, 1);
+
+    // one load for each mask value, the reference tile's last
+    pending = flushed;
+    for (int last = 0; last < 2; last++)
+      for (int t = 0; t < TILE_COUNT; t++)
+        if (pending[t] && (masks[t] == masks[reference]) == bit'(last)) begin
+          logic [7:0] same = '0;
+          for (int u = 0; u < TILE_COUNT; u++)
+            same[u] = pending[u] && masks[u] == masks[t];
+          pending &= ~same;
+          write_test_register(same, last ? 3'(reference) : observe, 1, 0, shift_length);
+          star_burst(17, -1, last ? int'(mask_load) : 1, masks[t], 1);
+        end
+    write_test_register(group, observe, mask_load, 0, shift_length);
+  endtask
+
+  // zero lengths fit if every chain input reaches the compactor in its own step
+  function automatic bit zero_lengths_fit();
+    int checked = 0;
+    foreach (calibration_samples[i]) begin
+      calibration_sample_t sample = calibration_samples[i];
+      if (sample.pass < 0) begin
+        if (compactor(calibration_inputs[sample.tile][sample.shifts], '0) != sample.response)
+          return 0;
+        checked++;
+      end
+    end
+    return checked > 0;
+  endfunction
+
+  // Candidate 2L + i is a chain of L flip-flops that inverts when i is 1. A
+  // chain of length zero is the RTL join, which never inverts.
+  function automatic int fit_chains(output logic [CHAIN_COUNT-1:0] open [TILE_COUNT]);
+    logic [2*CHAIN_LIMIT+1:0] candidates [TILE_COUNT][CHAIN_COUNT];
+    int left = 0;
+    foreach (candidates[t, n])
+      candidates[t][n] = ~(2*CHAIN_LIMIT+2)'(2);
+    foreach (calibration_samples[i]) begin
+      calibration_sample_t sample = calibration_samples[i];
+      if (sample.pass >= 0) begin
+        logic [CHAIN_COUNT-1:0] chains = calibration_chains[sample.pass];
+        for (int n = 0; n < CHAIN_COUNT; n++)
+          if (chains[n])
+            for (int length = 0; length <= CHAIN_LIMIT && length <= sample.shifts; length++)
+              for (int inverted = 0; inverted < 2; inverted++)
+                if ((calibration_inputs[sample.tile][sample.shifts - length][n] ^ inverted) != sample.response[n % 4])
+                  candidates[sample.tile][n][2*length + inverted] = 0;
+      end
+    end
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      open[t] = '0;
+      for (int n = 0; n < CHAIN_COUNT; n++) begin
+        int count = $countones(candidates[t][n]);
+        if (count == 0) begin
+          fail($sformatf("chain %0d of tile %0d fits no length up to %0d flip-flops", n, t, CHAIN_LIMIT));
+        end else if (count > 1) begin
+          open[t][n] = 1;
+          left++;
+        end else begin
+          for (int i = 0; i < 2*CHAIN_LIMIT + 2; i++)
+            if (candidates[t][n][i]) begin
+              chain_shape[t].length[n] = 6'(i / 2);
+              chain_shape[t].inverted[n] = 1'(i % 2);
+            end
+        end
+      end
+    end
+    return left;
+  endfunction
+
+  // the given chains are unmasked in every tile, and the given tiles observed in turn
+  task automatic calibration_pass_run(logic [CHAIN_COUNT-1:0] chains, logic [7:0] tiles);
+    calibration_chains.push_back(chains);
+    write_test_register(8'hFF, 3'd0, 1, 0, 8'd0);
+    star_burst(17, -1, 0, ~chains, 1);
+    calibration_pass = calibration_chains.size() - 1;
+    for (int t = 0; t < TILE_COUNT; t++)
+      if (tiles[t]) begin
+        write_test_register(8'hFF, 3'(t), 0, 0, 8'd0);
+        star_burst(CALIBRATION_SAMPLES);
+      end
+  endtask
+
+  function automatic void report_chains();
+    unmatched_chains = '0;
+    flop_chains = '0;
+    for (int t = 0; t < TILE_COUNT; t++)
+      for (int n = 0; n < CHAIN_COUNT; n++) begin
+        if (chain_shape[t].length[n] != 0)
+          flop_chains[n] = 1;
+        if (chain_shape[t].length[n] != chain_shape[0].length[n] || chain_shape[t].inverted[n] != chain_shape[0].inverted[n])
+          unmatched_chains[n] = 1;
+      end
+    if (flop_chains == '0) begin
+      $display("chains: every chain of every tile has length zero");
+    end else begin
+      $display("chains: calibrated in %0d passes", calibration_chains.size());
+      for (int t = 0; t < TILE_COUNT; t++) begin
+        int shortest = CHAIN_LIMIT;
+        int inverting = 0;
+        for (int n = 0; n < CHAIN_COUNT; n++) begin
+          if (int'(chain_shape[t].length[n]) < shortest)
+            shortest = int'(chain_shape[t].length[n]);
+          inverting += int'(chain_shape[t].inverted[n]);
+        end
+        $display("chains of tile %0d: %0d to %0d flip-flops, %0d inverting", t, shortest,
+                 longest_chain(chain_shape[t]), inverting);
+      end
+    end
+    if (unmatched_chains != '0)
+      $display("chains that differ between tiles, masked in every pattern: %h", unmatched_chains);
+  endfunction
+
+  // Chain lengths and inversions are found at the ports, one chain of each
+  // compactor bit at a time. The comparators see unpredicted responses
+  // here, so the tiles and FAIL are reset afterwards.
+  task automatic calibrate_chains();
+    chains_calibrated = 0;
+    calibration_samples.delete();
+    calibration_chains.delete();
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      calibration_shifts[t] = 0;
+      chain_shape[t] = '0;
+      if (tile_test[t].mask != '0)
+        fail("model error: chain calibration needs the masks of the tile reset");
+    end
+    calibrating = 1;
+    write_test_register(8'hFF, 3'd0, 0, 0, 8'd0);
+    enter_test(0);
+    channel_checks = 0;
+
+    // every chain unmasked, for lengths of zero
+    calibration_pass = -1;
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      write_test_register(8'hFF, 3'(t), 0, 0, 8'd0);
+      star_burst(CALIBRATION_SAMPLES);
+    end
+
+    // one chain of each compactor bit, then more passes for chains that several lengths fit
+    if (!zero_lengths_fit()) begin
+      for (int q = 0; q < CHAIN_COUNT / 4; q++)
+        calibration_pass_run(64'hF << (4*q), 8'hFF);
+      for (int round = 0; round < 4; round++) begin
+        logic [CHAIN_COUNT-1:0] open [TILE_COUNT];
+        logic [CHAIN_COUNT-1:0] wanted = '0;
+        if (fit_chains(open) == 0)
+          break;
+        if (round == 3) begin
+          fail("chain calibration left chains that more than one length fits");
+          break;
+        end
+        for (int t = 0; t < TILE_COUNT; t++)
+          wanted |= open[t];
+        while (wanted != '0) begin
+          logic [CHAIN_COUNT-1:0] chains = '0;
+          logic [7:0] tiles = '0;
+          for (int n = 0; n < CHAIN_COUNT; n++)
+            if (wanted[n] && (chains & (64'h1111_1111_1111_1111 << (n % 4))) == '0)
+              chains[n] = 1;
+          for (int t = 0; t < TILE_COUNT; t++)
+            tiles[t] = (open[t] & chains) != '0;
+          wanted &= ~chains;
+          calibration_pass_run(chains, tiles);
+        end
+      end
+    end
+    calibrating = 0;
+    calibration_pass = -1;
+    exit_test();
+    report_chains();
+
+    recover_after_test();
+    reset_tile_tests();
+    @(posedge tclk);
+    #(1.3);
+    trst_n = 0;
+    repeat (3) @(posedge tclk);
+    #(2.2);
+    trst_n = 1;
+    repeat (4) @(posedge tclk);
+    check_fail_register(8'h00);
+    chains_calibrated = 1;
   endtask
 
   // runs
@@ -1450,6 +1760,8 @@ module ct_cluster_tb;
     stop_traffic();
     wait_drained();
 
+    calibrate_chains();
+
     // a failing pattern, then trst_n in the middle of the next burst
     write_test_register(8'hFF, 3'd2, 0, 0, 8'd0);
     enter_test(0);
@@ -1664,6 +1976,7 @@ module ct_cluster_tb;
   task automatic run_star();
     cold_reset();
     power_up();
+    calibrate_chains();
 
     // no mask yet, so every chain reaches the comparators
     write_test_register(8'hFF, 3'd2, 0, 0, 8'd0);
@@ -1744,6 +2057,13 @@ module ct_cluster_tb;
   task automatic run_daisy();
     cold_reset();
     power_up();
+    calibrate_chains();
+
+    // every chain with flip-flops is masked, since a daisy window always follows a capture
+    write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
+    enter_test(1);
+    daisy_burst(16, 8, -1, unmatched_chains | flop_chains, 1);
+    exit_test();
 
     write_test_register(8'hFF, 3'd0, 0, 0, 8'd24);
     enter_test(1);
