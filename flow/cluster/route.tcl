@@ -22,6 +22,51 @@ set_dont_use $dont_use_place
 set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
+# via stacks beside the tile edges
+# Where an M7 strap of the top lies within clearance of a tile's west or
+# east edge, its stack from the M2 rails puts M3 to M6 pads next to the
+# tile's pins, and the partial-sum wires leaving those pins on M4 break the
+# end-of-line rule (203 router markers in channel 6). The stack's vias and
+# pads below M6 are removed there. The M6 to M7 vias stay, since they also join the
+# tiles' M6 pins, and every channel keeps at least one stack of each rail
+# further in, which check_power_grid confirms.
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.3 * $dbu)}]
+set tile_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ct_tile"} {
+    set tile_box [$inst getBBox]
+    lappend tile_edges [$tile_box xMin] [$tile_box xMax]
+  }
+}
+set removed_vias 0
+foreach net_name {VDD_AO VSS VDD_C} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer ni {M3 M4 M5 M6}} continue
+      foreach edge $tile_edges {
+        if {[$box xMax] > $edge - $clearance && [$box xMin] < $edge + $clearance
+            && [$box yMax] <= [$tile_box yMax]} {
+          odb::dbSBox_destroy $box
+          incr removed_vias
+          break
+        }
+      }
+    }
+  }
+}
+puts "power vias and pads removed beside tile edges: $removed_vias"
+foreach net_name {VDD_AO VSS VDD_C} {
+  check_power_grid -net $net_name
+}
+
 # global route
 # The strip is sized for 70% of its M4 and M6 tracks, so those layers keep
 # only a tenth of their capacity in reserve. The lower layers, which take
@@ -73,15 +118,24 @@ check_antennas -report_file $report_dir/6_route_antennas.txt
 # is written first.
 write_db $build_dir/6_route.odb
 
-set block [ord::get_db_block]
-set dbu [$block getDbUnitsPerMicron]
-set wire_length 0.0
+# Wire length per net comes from the router, by layer number: routing layers
+# in database units, cut layers as via counts.
+set routing_layers {}
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "ROUTING"} {
+    lappend routing_layers [$layer getNumber]
+  }
+}
+set wire_length 0
 set unrouted 0
 foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire ne "NULL"} {
-    set wire_length [expr {$wire_length + double([$wire getLength]) / $dbu}]
+    set lengths [drt::route_layer_lengths $wire]
+    foreach number $routing_layers {
+      incr wire_length [lindex $lengths $number]
+    }
   } elseif {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
     incr unrouted
   }
@@ -95,4 +149,4 @@ report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $report
 write_stage_summary 6_route [concat [list \
   "drc markers" [drt::detailed_route_num_drvs] \
   "unrouted" $unrouted \
-  "wire length" [format "%.0f um" $wire_length]] [core_clock_lines]]
+  "wire length" [format "%.0f um" [expr {double($wire_length) / $dbu}]]] [core_clock_lines]]
