@@ -34,8 +34,13 @@ Detailed routing finished with 0 violations.
 Sign-off
 --------
 
-The whole run took 16 minutes. ``SIGNOFF FAIL``: 25 checks passed, gatesim
-is open and record failed.
+The first whole run took 16 minutes. ``SIGNOFF FAIL``: 25 checks passed,
+gatesim was open and record failed. Once the testbench calibrated the scan
+chains (commit 003bdfa), a second whole run with ``--record``, on the same
+database and four cores (41 minutes, beside the top's routing), gave
+``SIGNOFF PASS tile: 26 passed``, with the figures below unchanged and
+gatesim passing every run on the final netlist, star, daisy and trst
+included. Its figures are in runs/signoff.csv.
 
 ====================  ===================================================================
  check                 result
@@ -47,11 +52,13 @@ is open and record failed.
  routing, drc, lvs     pass; 135,777 um of wire, 252,013 vias, 0 router violations
  equiv, rtl            pass, with the scan held off (test_se 0, test_daisy 1)
  coverage, mutants     100% lines and branches; 100% and 90% of mutants
- gatesim               open: final/test=star, daisy, trst (signoff/pending)
- record                fail: runs/signoff.csv has no tile row yet
+ gatesim               first run open (star, daisy, trst); second run pass
+ record                first run fail (no tile row); second run wrote the row
 ====================  ===================================================================
 
-The gatesim items stay open for the reason given in tile-signoff-1.rst: the
-testbench predicts the compactor from the RTL's chains of length zero. The
-record needs a run with ``--record`` on the final database, to be committed
-with it.
+In the first run the gatesim items failed for the reason given in
+tile-signoff-1.rst: the testbench predicted the compactor from the RTL's
+chains of length zero. The calibrating bench measures 33 and 34 flops per
+chain, 31 of them inverting, on the final netlist. Its daisy run keeps every
+chain masked on a netlist, so there it checks the relay, windows and FAIL,
+not chain data.

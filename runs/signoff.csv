@@ -1,0 +1,17 @@
+name,figure,value
+tile,bench_results_per_kcycle,1000
+tile,bench_workload_end_ns,1599
+tile,bench_workload_start_ns,690
+tile,cell_area_um2,3490.83
+tile,core_area_um2,5380.19
+tile,die_area_um2,5542.09
+tile,excepted_endpoints,2510
+tile,exceptions,7
+tile,hold_slack_ns,0.009609
+tile,max_delays_ns,3.6
+tile,period_ns,0.909
+tile,power_mw,11.0598
+tile,setup_slack_ns,0.00253
+tile,synth_cells,19387
+tile,timed_endpoints,10376
+tile,wire_length_um,135777
