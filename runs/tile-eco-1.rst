@@ -34,3 +34,12 @@ database, and a fresh routing session clears the wires of the nets that
 DRT-1231 names before it routes. The make targets that would make the tile's
 GDS, views and sign-off follow the ECO database are held back until the
 stage completes, so ``make tile-signoff`` still works on 7_final.
+
+Outcome
+-------
+
+The ECO stage was dropped. The rebuilt tile (tile-signoff-2.rst) repairs slew
+and capacitance with a 10% margin at the clock-tree and route stages, and its
+routed database passes the electrical check without an ECO, so the script
+flow/tile/eco.tcl was removed (commit after 2bd6f8e). It stands in the
+history for reference.
