@@ -106,6 +106,7 @@ global_connect
 
 estimate_parasitics -global_routing
 write_stage_summary 6_groute [list overflow 0]
+write_db $build_dir/6_groute.odb
 
 # detailed route
 detailed_route \
