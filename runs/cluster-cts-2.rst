@@ -37,17 +37,17 @@ Probes
 Hold endpoints of the skew spine at FF (stage-to-stage paths, functional D
 and scan SI), before repair:
 
-===========================================  ==========  ============  =========================
- tree                                         spine D     spine SI      gate arrival SS, p10-p90
-===========================================  ==========  ============  =========================
- builder as before                            2,302       2,663         713 to 800 ps (means)
- builder with -balance_levels                 identical   identical
- builder, -obstruction_aware, clusters 30/15  no better   no better
- gate copies of 24, builder above them        1,202       1,530         728 to 782 ps
- gate copies, strip tree halved by count      126         470           716 to 785 ps
- gate copies, strip tree halved in length     256         430           705 to 802 ps
- as above, count-halved below each segment    30          532           731 to 780 ps
-===========================================  ==========  ============  =========================
+=============================================  ===========  ===========  ==========================
+ tree                                           spine D      spine SI     gate arrival SS, p10-p90
+=============================================  ===========  ===========  ==========================
+ builder as before                              2,302        2,663        713 to 800 ps (means)
+ builder with -balance_levels                   identical    identical
+ builder, -obstruction_aware, clusters 30/15    no better    no better
+ gate copies of 24, builder above them          1,202        1,530        728 to 782 ps
+ gate copies, strip tree halved by count        126          470          716 to 785 ps
+ gate copies, strip tree halved in length       256          430          705 to 802 ps
+ as above, count-halved below each segment      30           532          731 to 780 ps
+=============================================  ===========  ===========  ==========================
 
 ``-balance_levels`` changed nothing. Copying the gates removed the deep
 subtrees (registers of one copy arrive within 1 to 2 ps), but the builder

@@ -5,23 +5,36 @@ One row per run that reached a stage worth recording. Setup is at SS with 5%
 OCV, hold at FF. Before the clock tree, clocks are ideal and hold is
 informational.
 
-================  =======  ==========  =========  ==========  =========  ==========  ======  ==================  ===============================
- run               level    stage       commit     WNS (ps)    TNS (ps)   hold (ps)   ovfl    DRC                 cells, area
-================  =======  ==========  =========  ==========  =========  ==========  ======  ==================  ===============================
- tile-place-d4     tile     placement   none       -6.9        -74.7      -20.1       n/a     n/a                 16,206, 62.8%
- tile-place-d6     tile     placement   db94541    -3.6        -51.4      -20.0       n/a     n/a                 22,407, 57.7%
- cluster-place-d6  cluster  placement   0131f66    +6.6        0          -5.3        n/a     n/a                 17,120 own, 637.6 x 119.6 um
- tile-cts-1        tile     CTS         4952fef    +1.3        0          +7.1        n/a     n/a                 25,326, 63.7%
- tile-route-1      tile     final       4952fef    +3.1        0          +5.1        0       0 router, 0 DRC     25,358, 63.8%
- cluster-cts-1     cluster  CTS         74f6c0d    +5.1        0          -3.0        n/a     n/a                 26,785 own
- cluster-groute-1  cluster  g. route    74f6c0d    -58.6       -199.3     -21.1       0       n/a                 27,715 own
-================  =======  ==========  =========  ==========  =========  ==========  ======  ==================  ===============================
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
+ run                 level      stage        commit     WNS (ps)     TNS (ps)    hold (ps)    ovfl    DRC                   cells, area
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
+ tile-place-d4       tile       placement    none       -6.9         -74.7       -20.1        n/a     n/a                   16,206, 62.8%
+ tile-place-d6       tile       placement    db94541    -3.6         -51.4       -20.0        n/a     n/a                   22,407, 57.7%
+ cluster-place-d6    cluster    placement    0131f66    +6.6         0           -5.3         n/a     n/a                   17,120 own, 637.6 x 119.6 um
+ tile-cts-1          tile       CTS          4952fef    +1.3         0           +7.1         n/a     n/a                   25,326, 63.7%
+ tile-route-1        tile       final        4952fef    +3.1         0           +5.1         0       0 router, 0 DRC       25,358, 63.8%
+ cluster-cts-1       cluster    CTS          74f6c0d    +5.1         0           -3.0         n/a     n/a                   26,785 own
+ cluster-groute-1    cluster    g. route     74f6c0d    -58.6        -199.3      -21.1        0       n/a                   27,715 own
+ tile-place-2        tile       placement    d458ab5    -6.3         -61.9       -19.9        n/a     n/a                   23,126, 58.6%
+ tile-final-2        tile       final        d458ab5    +2.5         0           +9.6         0       0 router, 0 DRC       26,505, 65.4%
+ cluster-place-2     cluster    placement    792e8d6    +6.6         0           -0.2         n/a     n/a                   17,321 own, 6,205 scan flops
+ cluster-cts-2       cluster    CTS          792e8d6    +8.2         0           +3.2         n/a     n/a                   24,045 own
+ cluster-route-A     cluster    d. route     81f3ac3    +6.5 (GR)    0           -8.4 (GR)    0       203 router markers    24,397 own
+ cluster-route-C     cluster    g. route     3239b99    +2.9         0           -9.0         0       stopped, DRT-0206     24,369 own
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
 cluster-place-d6.rst, tile-signoff-1.rst (the tile's first pass to GDS and
 its first whole sign-off run), cluster-cts-1.rst (the top's clock tree and
 global route), tile-eco-1.rst (the first ECO attempt, which did not route), checks.rst (the project's own checks on bad
-inputs).
+inputs), tile-signoff-2.rst (the tile rebuilt on the frozen RTL, SIGNOFF PASS),
+cluster-cts-2.rst (the top's clock tree rebuilt with gate copies and a strip
+tree), cluster-route-1.rst (three routing attempts of the top and their
+fixes).
+
+Row tile-final-2 gives the sign-off figures (setup at SS, hold at FF over all
+modes). The cluster-cts-2 row is from the rebuilt top on the fixed RTL; the
+route rows give global-route figures with global-route parasitics.
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

@@ -12,53 +12,66 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 
 ![cluster after placement](runs/images/cluster_place.png)
 
-The figures below come from the runs recorded in runs/ (commits 0131f66 to
-74f6c0d). The design is **not signed off**: the tile has been taken to GDS and
-through a whole `signoff` run, which fails on three checks (see Status); the
-top has its clock tree and global route, and its detailed routing is open.
+The figures below come from the runs recorded in runs/. The tile is signed
+off: its whole `signoff` run on commit 2bd6f8e gives SIGNOFF PASS. The
+cluster is **not signed off**: the top is placed with its scan chains and has
+its clock tree, and its detailed routing is open (runs/cluster-route-1.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
-| placed cells, both levels | about 196,000 | 196,376 at placement | runs/cluster-place-d6.rst |
-| tile setup at SS, 5% OCV, routed | slack >= 0 | +3.07 ps, all modes | runs/tile-signoff-1.rst |
-| tile hold at SS and FF, routed | slack >= 0 | +5.05 ps (FF) | runs/tile-signoff-1.rst |
-| cluster setup at SS, 5% OCV | slack >= 0 | +5.1 ps after the clock tree, -58.6 ps at global route | runs/cluster-cts-1.rst |
-| flat setup and hold across the hierarchy | slack >= 0 | not run on routed views | |
-| SLVT share of cells | <= 32% | 11.2% tile (routed), 2.6% in all (placed) | runs/tile-signoff-1.rst |
-| static IR drop per rail at 1.25 x workload power | <= 3% | tile alone: VDD_C 0.56%, VSS 0.63%; top not run | runs/tile-signoff-1.rst |
-| tile's share of the drop at workload power | <= 0.8% | 0.50% | runs/tile-signoff-1.rst |
+| placed cells, both levels | about 196,000 | 202,329 at placement (8 x 23,126 + 17,321) | tile-signoff-2, cluster place on 792e8d6 |
+| tile setup at SS, 5% OCV, routed | slack >= 0 | +2.53 ps, all modes | runs/tile-signoff-2.rst |
+| tile hold at SS and FF, routed | slack >= 0 | +9.61 ps (FF) | runs/tile-signoff-2.rst |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile-signoff-2.rst, runs/signoff.csv |
+| cluster setup at SS, 5% OCV | slack >= 0 | +2.9 ps at global route, not routed | runs/cluster-route-1.rst |
+| cluster hold at FF | slack >= 0 | -9.0 ps at global route, not routed | runs/cluster-route-1.rst |
+| flat setup and hold across the hierarchy | slack >= 0 | not run on routed netlists | |
+| SLVT share of cells | <= 32% | 13.8% tile (routed), 0.1% top (global route) | tile-signoff-2, cluster-route-1 |
+| static IR drop per rail at 1.25 x workload power | <= 3% | tile alone 0.43% at workload power (signoff); top not run | runs/tile-signoff-2.rst |
+| tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass on the synthesized netlists (336 clamps) | runs/checks.rst |
-| scan shift through every chain | every chain, star and daisy | pass on the placed netlists | runs/checks.rst |
-| testbench on RTL, both levels | BENCH PASS | pass, 12 runs | signoff --only design,bench |
-| coverage | 90% lines and branches | 98.9% and 98.4% (cluster) | signoff --only coverage |
+| clamp simulation | no unknown past a clamp | pass on the synthesized netlists; final netlist of the top not made | runs/checks.rst |
+| scan shift through every chain | every chain, star and daisy | tile: pass on the final netlist (64 chains of 33 to 34); top's chains: see Status | runs/checks.rst |
+| testbench on RTL and on the tile's final netlist | BENCH PASS | pass, 12 runs; gatesim pass on the tile | signoff |
+| coverage | 90% lines and branches | 98.9% and 98.4% (cluster), 100% (tile) | signoff --only coverage |
 | mutants | 26/30 and 14/20 caught | 27/30 and 16/20 (cluster), 30/30 and 18/20 (tile) | signoff --only mutants |
 
 ## Status
 
+The RTL was frozen at commit d458ab5. One change followed, in commit 792e8d6:
+the partial-sum clamp enable now holds while `test_se` is high, because the
+scan shift simulation of the top's chains showed it moving during shift
+against the specification.
+
 Closed: specification and interface (doc/), design review with its fixes,
-RTL of both levels at full size (`DEPTH` 6), reference model and testbench,
-UPF, constraints by mode at both levels, the flow through placement at both
-levels, the tile's clock tree, routing, GDS and routed views, the project's
-own checks (floorplan, four-state reset and clamp simulations, scan shift,
-flat timing, SLVT share, IR drop and maps), each seen to fail on a bad input.
+RTL of both levels at full size (`DEPTH` 6), reference model and testbench
+(the test runs calibrate the scan chains, so they pass on RTL and on the
+scan-inserted netlists), UPF, constraints by mode at both levels, the tile
+from RTL to GDS with its routed views and SIGNOFF PASS, the top's scan
+insertion (6,205 flops in eight chains of 775 to 776), the top's clock tree
+(clock-gate copies at their registers and a strip tree of equal depth,
+runs/cluster-cts-2.rst), and the project's own checks on bad inputs
+(runs/checks.rst).
 
 Open, each listed in signoff/pending or below:
 
-- The tile's whole `signoff` run fails on `gatesim` (the bench runs `star`,
-  `daisy` and `trst` on the scan-inserted netlist: the bench models the RTL's
-  chains of length zero; pending), `electrical` (slew 324 ps against 320 ps
-  at FF on one net, for an ECO stage) and `record`.
-- The top's detailed routing (stopped at 1,842 router markers after its
-  second pass), GDS and whole `signoff` run; the top's timing after global
-  route (-58.6 ps setup, -21.1 ps hold, runs/cluster-cts-1.rst); flat timing
-  and the clamp simulation on the final netlists; the IR drop of the top.
-- The phase shifter gives chains `n` and `n + 32` the same input (the
-  specified taps repeat with a period of 32), so those pairs carry the same
-  data and cancel in the compactor when both are unmasked. The rule in the
-  interface specification needs new taps, with the RTL and model after it.
-- The top's own scan chains are not inserted yet.
-- The RTL is not frozen yet.
+- The top's detailed routing, GDS and whole `signoff` run. The latest run
+  stopped inside the router (DRT-0206, a connectivity check on two nets)
+  after the two earlier faults were fixed (runs/cluster-route-1.rst). The
+  `levels` check and the top's `drc` and `lvs` follow from that run.
+- Flat timing, the clamp simulation, the four-state reset check and the SLVT
+  share on the final netlists, and the IR drop and maps of the top, all of
+  which need the top's final database.
+- The scan shift simulation of the top's chains (`make scan-shift-top`) has
+  run only on placed netlists made before the clamp-enable fix, where it
+  found that fault; it has not run since.
+- On a netlist the testbench's `daisy` run keeps every chain masked, because
+  a daisy window always follows a capture and masks change only between
+  windows, so it checks the relay, windows and FAIL there but not chain
+  data. Chain data in daisy mode is covered by the scan shift simulation.
+- The top still adds about 4,500 hold buffers at its clock tree, most on the
+  input registers, which the strip tree reaches later than the mean arrival
+  that the port budgets count from.
 
 ## Use
 
@@ -68,9 +81,9 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench and mutants at both levels, the tile's flow through placement with its constraint and floorplan checks and `signoff run --early`, the cluster's synthesis with `signoff run --early`, and the cluster's placement with its floorplan check |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint and floorplan checks and `signoff run --early`, the cluster's synthesis with `signoff run --early`, and the cluster's placement with its floorplan check |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
-| `make tile-views` | the tile's LEF and Liberty views for the top |
+| `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks on the final netlists (hours; outside CI) |
 
 `build/` holds every result and is made again by `make` from the committed
