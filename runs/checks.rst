@@ -52,6 +52,17 @@ made in the build folder and never committed, and failed as below.
        to SLVT
      - tile 36.79%, cluster 33.58%, exit 1
 
+   * - floorplan_cluster.tcl, chains
+     - copy of the placed top with two flops of chain 1 bypassed
+     - ``FAIL chains hold 773 to 776 flops, more than one apart``, ``FAIL 2
+       of 6205 scan flops are on no chain``, exit 1
+   * - scan-shift-top
+     - the placed top of commit 81f3ac3, whose partial-sum clamp enable
+       loaded shifted data; then a chain report with one length changed
+       from 775 to 776
+     - ``FAIL, 794 errors: 0 bits wrong at chan_out, 794 edges that moved a
+       held net``; ``FAIL, 1208 errors: 414 bits wrong at chan_out``; exit 1
+
    * - checks/ir_drop.py
      - copy of the tile's VDD_C voltage file with one pin at 0.680 V
      - ``VDD_C: tile 20.00 mV ... 3.57% at 1.25 times (FAIL, limit 3.0%)``,
@@ -59,3 +70,9 @@ made in the build folder and never committed, and failed as below.
 
 A missing netlist, an Icarus older than 13 and a time-out also fail the
 four-state checks with exit 1.
+
+On the placed top of commit 792e8d6, with the clamp enable held during
+shift and the tile's final netlist, ``make scan-shift-top`` passes: eight
+chains of 775 and 776 flops, 1,578 shift edges, every chain's bits at
+``chan_out`` with the right delay and inversion, and 344 held nets (the
+clamp enables and tile resets) and ``pwr_req`` steady at every edge.

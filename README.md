@@ -31,7 +31,7 @@ its clock tree, and its detailed routing is open (runs/cluster-route-1.rst).
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
 | clamp simulation | no unknown past a clamp | pass on the synthesized netlists; final netlist of the top not made | runs/checks.rst |
-| scan shift through every chain | every chain, star and daisy | tile: pass on the final netlist (64 chains of 33 to 34); top's chains: see Status | runs/checks.rst |
+| scan shift through every chain | every chain, star and daisy | tile: pass on the final netlist (64 chains of 33 to 34); top: pass on the placed netlist (8 chains of 775 to 776) | runs/checks.rst |
 | testbench on RTL and on the tile's final netlist | BENCH PASS | pass, 12 runs; gatesim pass on the tile | signoff |
 | coverage | 90% lines and branches | 98.9% and 98.4% (cluster), 100% (tile) | signoff --only coverage |
 | mutants | 26/30 and 14/20 caught | 27/30 and 16/20 (cluster), 30/30 and 18/20 (tile) | signoff --only mutants |
@@ -62,9 +62,9 @@ Open, each listed in signoff/pending or below:
 - Flat timing, the clamp simulation, the four-state reset check and the SLVT
   share on the final netlists, and the IR drop and maps of the top, all of
   which need the top's final database.
-- The scan shift simulation of the top's chains (`make scan-shift-top`) has
-  run only on placed netlists made before the clamp-enable fix, where it
-  found that fault; it has not run since.
+- The scan shift simulation of the top's chains (`make scan-shift-top`)
+  passes on the placed top of commit 792e8d6 (runs/checks.rst); it has not
+  run on a final netlist of the top.
 - On a netlist the testbench's `daisy` run keeps every chain masked, because
   a daisy window always follows a capture and masks change only between
   windows, so it checks the relay, windows and FAIL there but not chain
