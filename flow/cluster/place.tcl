@@ -167,6 +167,34 @@ foreach blockage $channel_blockages {
   odb::dbBlockage_destroy $blockage
 }
 
+# The strip's first row above each tile stays empty. With cells there, the
+# detailed router failed its own connectivity check on two input pins in
+# that row above tile 0 (DRT-0206), after routing their nets through the
+# rowless gap between the tile's top edge and the row. The row's tap cells
+# stay, so the blockages run between them.
+foreach tile $tiles {
+  set box [$tile getBBox]
+  set row_top [expr {[$box yMax] + round(0.54 * $dbu)}]
+  set taps {}
+  foreach inst [$block getInsts] {
+    if {![string match TAPCELL* [[$inst getMaster] getName]]} continue
+    set tap [$inst getBBox]
+    if {[$tap yMin] >= [$box yMax] && [$tap yMax] <= $row_top && [$tap xMax] > [$box xMin] && [$tap xMin] < [$box xMax]} {
+      lappend taps [list [$tap xMin] [$tap xMax]]
+    }
+  }
+  set x [$box xMin]
+  foreach tap [lsort -integer -index 0 $taps] {
+    if {[lindex $tap 0] > $x} {
+      odb::dbBlockage_create $block $x [$box yMax] [lindex $tap 0] $row_top
+    }
+    set x [expr {max($x, [lindex $tap 1])}]
+  }
+  if {$x < [$box xMax]} {
+    odb::dbBlockage_create $block $x [$box yMax] [$box xMax] $row_top
+  }
+}
+
 # repair
 # The clamps are released so that repair may size them and detailed
 # placement may legalize them close to where they are.
