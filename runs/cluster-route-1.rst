@@ -58,3 +58,15 @@ row above tile 0, at (38.5, 88.3) um. The router's own connectivity check
 failed on them; run A, with a slightly different placement, routed the same
 region. Nothing after global route had been kept, so the stage now writes
 6_groute.odb before detailed routing, and the next run used seven threads.
+
+Run D: the same database with the two buffers moved
+---------------------------------------------------
+
+Run C was repeated with seven threads and stopped at the same two pins, so
+the fault follows the placement, not the thread count. From its
+6_groute.odb, a scratch session moved the two buffers (``place4207`` and
+``place4208``) up by two rows, legalized, routed globally again and started
+detailed routing, eight threads: pass 0 ended with 12,014 markers and no
+connectivity error. Placement now leaves the strip's first row above every
+tile empty, between that row's tap cells (commit 94d9dcf), and the top is
+being rebuilt from placement with it (run E).
