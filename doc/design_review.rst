@@ -36,8 +36,10 @@ specification before the RTL was written.
        clear a sticky fail.
      - These registers are not scanned. In test mode the tiles stay powered,
        their reset is released and the test-signal clamps are open.
-     - scan plan in the specification; the daisy scan shift simulation
-       checks that ``pwr_req``, the clamp enables and the tile resets hold
+     - scan plan in the specification; the scan stage's report lists the
+       registers left out; the daisy scan shift simulation and the top's
+       chain simulation (``make scan-shift-top``) check that ``pwr_req``,
+       the clamp enables and the tile resets hold
    * - R3
      - high
      - A hold or repair buffer of the top placed on a net between two tiles,
@@ -147,4 +149,6 @@ specification before the RTL was written.
        shift on ``tclk``.
      - The ``TEST`` register, the channel fabric, the compare ring and every
        ``pclk`` register are left out of the chains and hold through test.
-     - scan plan in the specification
+     - scan plan in the specification; the top's scan stage replaces only
+       the input, skew spine, stall and output queue flops and reports the
+       rest by unit with its reason
