@@ -242,3 +242,14 @@ scanned, and hold through test:
  tile test logic                    decompressor, mask, compactor, relay,
                                     ring and sticky fail run the test
 =================================  ==========================================
+
+The flow's scan stage replaces the 6,205 flip-flops of the input, skew
+spine, stall and output queue units by scan flip-flops whose scan enable is
+``test_se`` qualified by ``TEST.TOP_CHAINS``, the test enable of those
+units' clock gates. They are stitched by location into eight chains of 775
+or 776, each from ``chan_in[c]`` to the scan link that feeds
+``chan_out[c]``. The scan flip-flops have only an inverting output, so a
+chain inverts its data when its length is odd. The copy of the last valid
+bit that enables the partial-sum clamps is a clamp enable and is not
+scanned, and it holds while ``test_se`` is high, because its clock gate is
+open while the top's chains shift.
