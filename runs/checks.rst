@@ -76,3 +76,13 @@ shift and the tile's final netlist, ``make scan-shift-top`` passes: eight
 chains of 775 and 776 flops, 1,578 shift edges, every chain's bits at
 ``chan_out`` with the right delay and inversion, and 344 held nets (the
 clamp enables and tile resets) and ``pwr_req`` steady at every edge.
+
+On the placed top of commit 792e8d6 with the tile's final netlist (commit
+d458ab5), the clamp simulation passes (336 clamp outputs at 6,639 clk edges,
+with all 336 clamps seen unknown at their input on 6,033 edges, 128 results
+over two power-ups with 19,080 tile registers set unknown at each), the
+four-state reset check passes (1,599 clk edges and 7 reads, no unknown), and
+the SLVT share is 13.82% in the tile, 0.05% in the top's own cells and
+12.78% over the cluster (limit 32%). The top's final netlist does not exist
+yet, so these stand on its placed netlist.
+

@@ -26,11 +26,11 @@ its clock tree, and its detailed routing is open (runs/cluster-route-1.rst).
 | cluster setup at SS, 5% OCV | slack >= 0 | +2.9 ps at global route, not routed | runs/cluster-route-1.rst |
 | cluster hold at FF | slack >= 0 | -9.0 ps at global route, not routed | runs/cluster-route-1.rst |
 | flat setup and hold across the hierarchy | slack >= 0 | not run on routed netlists | |
-| SLVT share of cells | <= 32% | 13.8% tile (routed), 0.1% top (global route) | tile-signoff-2, cluster-route-1 |
+| SLVT share of cells | <= 32% | 13.82% tile (routed), 0.05% top (placed), 12.78% in all | runs/checks.rst |
 | static IR drop per rail at 1.25 x workload power | <= 3% | tile alone 0.43% at workload power (signoff); top not run | runs/tile-signoff-2.rst |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass on the synthesized netlists; final netlist of the top not made | runs/checks.rst |
+| clamp simulation | no unknown past a clamp | pass on the tile's final and the top's placed netlist (336 clamps) | runs/checks.rst |
 | scan shift through every chain | every chain, star and daisy | tile: pass on the final netlist (64 chains of 33 to 34); top: pass on the placed netlist (8 chains of 775 to 776) | runs/checks.rst |
 | testbench on RTL and on the tile's final netlist | BENCH PASS | pass, 12 runs; gatesim pass on the tile | signoff |
 | coverage | 90% lines and branches | 98.9% and 98.4% (cluster), 100% (tile) | signoff --only coverage |
@@ -59,9 +59,10 @@ Open, each listed in signoff/pending or below:
   stopped inside the router (DRT-0206, a connectivity check on two nets)
   after the two earlier faults were fixed (runs/cluster-route-1.rst). The
   `levels` check and the top's `drc` and `lvs` follow from that run.
-- Flat timing, the clamp simulation, the four-state reset check and the SLVT
-  share on the final netlists, and the IR drop and maps of the top, all of
-  which need the top's final database.
+- Flat timing of both levels, and the clamp simulation, the four-state reset
+  check and the SLVT share on the top's final netlist (they pass on its
+  placed netlist with the tile's final one), and the IR drop and maps of
+  the top, all of which need the top's final database.
 - The scan shift simulation of the top's chains (`make scan-shift-top`)
   passes on the placed top of commit 792e8d6 (runs/checks.rst); it has not
   run on a final netlist of the top.
