@@ -16,10 +16,12 @@ set_max_delay 3600 -from [get_ports test_se]
 # ports without a budget in this mode
 # The tester holds the operand, result, channel and apb ports through a
 # capture, and pwr_req is read by the regulator asynchronously, so each is
-# bounded by one period of its own clock.
-set_max_delay 909 -from [get_ports {act_valid act_data[*] act_wset wt_valid wt_data[*] wt_addr[*] res_ready}]
-set_max_delay 909 -to [get_ports {act_ready wt_ready res_valid res_data[*]}]
-set_max_delay 4000 -from [get_ports {chan_in[*] test_daisy}]
-set_max_delay 4000 -to [get_ports chan_out[*]]
-set_max_delay 10000 -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
-set_max_delay 10000 -to [get_ports {apb_prdata[*] apb_pready apb_pslverr pwr_req}]
+# bounded by one period of its own clock. The bound runs from the launching
+# register's clock pin or to the capturing one's, so the tree's latency
+# (about 550 ps at SS) is not counted against it.
+set_max_delay 909 -ignore_clock_latency -from [get_ports {act_valid act_data[*] act_wset wt_valid wt_data[*] wt_addr[*] res_ready}]
+set_max_delay 909 -ignore_clock_latency -to [get_ports {act_ready wt_ready res_valid res_data[*]}]
+set_max_delay 4000 -ignore_clock_latency -from [get_ports {chan_in[*] test_daisy}]
+set_max_delay 4000 -ignore_clock_latency -to [get_ports chan_out[*]]
+set_max_delay 10000 -ignore_clock_latency -from [get_ports {apb_psel apb_penable apb_pwrite apb_paddr[*] apb_pwdata[*]}]
+set_max_delay 10000 -ignore_clock_latency -to [get_ports {apb_prdata[*] apb_pready apb_pslverr pwr_req}]

@@ -86,3 +86,27 @@ the SLVT share is 13.82% in the tile, 0.05% in the top's own cells and
 12.78% over the cluster (limit 32%). The top's final netlist does not exist
 yet, so these stand on its placed netlist.
 
+Flat timing has not run on final netlists. As an early look, it ran on the
+tile's final netlist and SPEF with the top at its clock-tree stage (commit
+792e8d6, placement-estimated parasitics, propagated clocks), one sta session
+a mode and corner:
+
+=============  ===================  =======================
+ mode           setup WNS SS (ps)    hold WNS SS / FF (ps)
+=============  ===================  =======================
+ func           +4.3                 -18.4 / -9.6
+ capture        -101.2               +16.5 / -3.3
+ shift_star     +5.3                 -15.3 / -7.9
+ shift_daisy    +4.9                 -15.3 / -7.9
+ tiles_off      +4.3                 -18.4 / not read
+=============  ===================  =======================
+
+Every hold miss of the func report lies at the top's input registers, which
+the route stage's repair treats later; no path inside a tile or between two
+tiles misses. The capture misses were ``wt_ready`` and ``act_ready``: the
+capture-mode bounds of one period on ports without a budget counted the
+launching register's clock latency (about 550 ps) against the bound, and now
+carry ``-ignore_clock_latency`` (constraints/cluster_capture.sdc; the early
+sign-off run on the placed top passes sdc, constrained and exceptions with
+it).
+
