@@ -11,6 +11,13 @@ tile's views, whose clock-to-output arcs have no tile insertion delay, so
 their hold misses into the output queue are not real; the last used the
 routed tile's views.
 
+.. image:: images/cluster_cts_2.png
+   :width: 100%
+
+The picture is the top after its clock tree in run E of
+cluster-route-1.rst (commit 94d9dcf, with the first strip row above each
+tile kept empty).
+
 Cause
 -----
 

@@ -70,3 +70,20 @@ detailed routing, eight threads: pass 0 ended with 12,014 markers and no
 connectivity error. Placement now leaves the strip's first row above every
 tile empty, between that row's tap cells (commit 94d9dcf), and the top is
 being rebuilt from placement with it (run E).
+
+Run E: placement with the first row above each tile kept empty
+--------------------------------------------------------------
+
+On commit 94d9dcf (six threads), rebuilt from placement: +7.4 ps setup at
+placement, then the clock tree, and global route with no overflow, +1.3 ps
+setup and -9.3 ps hold at FF (global-route parasitics), 24,357 cells of the
+top. Detailed routing passed pass 0 without the connectivity error and fell
+from 12,021 markers to 1,967, 1,578, 249, 98, 91 and 23 by pass 7; at the end of
+the session it was in its stubborn-tile passes with 20 to 30 markers of
+mixed kinds (metal spacing on M3, shorts, end-of-line keep-out on M4), so no
+routed database, extraction, GDS or sign-off run of the top exists yet.
+
+A second detailed route started beside it from run C's checkpoint was
+killed by the kernel when both needed about 22 GB at once; only one detailed
+route of the top fits in the machine's memory at a time.
+

@@ -10,12 +10,13 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after placement](runs/images/cluster_place.png)
+![cluster after its clock tree, commit 94d9dcf](runs/images/cluster_cts_2.png)
 
 The figures below come from the runs recorded in runs/. The tile is signed
 off: its whole `signoff` run on commit 2bd6f8e gives SIGNOFF PASS. The
 cluster is **not signed off**: the top is placed with its scan chains and has
-its clock tree, and its detailed routing is open (runs/cluster-route-1.rst).
+its clock tree and global route, and its detailed routing is open
+(runs/cluster-route-1.rst).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -23,9 +24,9 @@ its clock tree, and its detailed routing is open (runs/cluster-route-1.rst).
 | tile setup at SS, 5% OCV, routed | slack >= 0 | +2.53 ps, all modes | runs/tile-signoff-2.rst |
 | tile hold at SS and FF, routed | slack >= 0 | +9.61 ps (FF) | runs/tile-signoff-2.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile-signoff-2.rst, runs/signoff.csv |
-| cluster setup at SS, 5% OCV | slack >= 0 | +2.9 ps at global route, not routed | runs/cluster-route-1.rst |
-| cluster hold at FF | slack >= 0 | -9.0 ps at global route, not routed | runs/cluster-route-1.rst |
-| flat setup and hold across the hierarchy | slack >= 0 | not run on routed netlists | |
+| cluster setup at SS, 5% OCV | slack >= 0 | +1.3 ps at global route, not routed | runs/cluster-route-1.rst (run E, 94d9dcf) |
+| cluster hold at FF | slack >= 0 | -9.3 ps at global route, not routed | runs/cluster-route-1.rst (run E, 94d9dcf) |
+| flat setup and hold across the hierarchy | slack >= 0 | not run on final netlists; with the top at its clock tree, hold misses only at the top's input registers | runs/checks.rst |
 | SLVT share of cells | <= 32% | 13.82% tile (routed), 0.05% top (placed), 12.78% in all | runs/checks.rst |
 | static IR drop per rail at 1.25 x workload power | <= 3% | tile alone 0.43% at workload power (signoff); top not run | runs/tile-signoff-2.rst |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
@@ -55,10 +56,15 @@ runs/cluster-cts-2.rst), and the project's own checks on bad inputs
 
 Open, each listed in signoff/pending or below:
 
-- The top's detailed routing, GDS and whole `signoff` run. The latest run
-  stopped inside the router (DRT-0206, a connectivity check on two nets)
-  after the two earlier faults were fixed (runs/cluster-route-1.rst). The
-  `levels` check and the top's `drc` and `lvs` follow from that run.
+- The top's detailed routing, GDS and whole `signoff` run. Three faults
+  stopped earlier runs and were fixed in the scripts (power via stacks at
+  the tile edges, the incremental global route, a router connectivity error
+  on pins in the strip's first row above a tile, now kept empty). The run on
+  commit 94d9dcf had 20 to 30 router markers left in its stubborn passes
+  when this session ended (runs/cluster-route-1.rst). The `levels` check and
+  the top's `drc` and `lvs` follow from its sign-off run. Its hold at FF was
+  -9.3 ps at global route, so a hold repair on the routed top is likely to
+  be needed.
 - Flat timing of both levels, and the clamp simulation, the four-state reset
   check and the SLVT share on the top's final netlist (they pass on its
   placed netlist with the tile's final one), and the IR drop and maps of
