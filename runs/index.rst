@@ -21,7 +21,7 @@ informational.
  cluster-cts-2       cluster    CTS          792e8d6    +8.2         0           +3.2         n/a     n/a                   24,045 own
  cluster-route-A     cluster    d. route     81f3ac3    +6.5 (GR)    0           -8.4 (GR)    0       203 router markers    24,397 own
  cluster-route-C     cluster    g. route     3239b99    +2.9         0           -9.0         0       stopped, DRT-0206     24,369 own
- cluster-route-E     cluster    d. route     94d9dcf    +1.3 (GR)    0           -9.3 (GR)    0       20 to 30, running     24,357 own
+ cluster-route-E     cluster    d. route     94d9dcf    +1.3 (GR)    0           -9.3 (GR)    0       10, running           24,357 own
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
