@@ -79,7 +79,7 @@ placement, then the clock tree, and global route with no overflow, +1.3 ps
 setup and -9.3 ps hold at FF (global-route parasitics), 24,357 cells of the
 top. Detailed routing passed pass 0 without the connectivity error and fell
 from 12,021 markers to 1,967, 1,578, 249, 98, 91 and 23 by pass 7; at the end of
-the session it was in its stubborn-tile passes with 10 markers left (pass 15) of
+the session it had 4 markers left at pass 40 of 64, of
 mixed kinds (metal spacing on M3, shorts, end-of-line keep-out on M4), so no
 routed database, extraction, GDS or sign-off run of the top exists yet.
 

@@ -60,7 +60,7 @@ Open, each listed in signoff/pending or below:
   stopped earlier runs and were fixed in the scripts (power via stacks at
   the tile edges, the incremental global route, a router connectivity error
   on pins in the strip's first row above a tile, now kept empty). The run on
-  commit 94d9dcf had 10 router markers left in its stubborn passes
+  commit 94d9dcf had 4 router markers left at pass 40 of 64
   when this session ended (runs/cluster-route-1.rst). The `levels` check and
   the top's `drc` and `lvs` follow from its sign-off run. Its hold at FF was
   -9.3 ps at global route, so a hold repair on the routed top is likely to
