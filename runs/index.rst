@@ -5,24 +5,24 @@ One row per run that reached a stage worth recording. Setup is at SS with 5%
 OCV, hold at FF. Before the clock tree, clocks are ideal and hold is
 informational.
 
-==================  =========  ===========  =========  ===========  ==========  ===========  ======  ==================================  ==============================
- run                 level      stage        commit     WNS (ps)     TNS (ps)    hold (ps)    ovfl    DRC                                 cells, area
-==================  =========  ===========  =========  ===========  ==========  ===========  ======  ==================================  ==============================
- tile-place-d4       tile       placement    none       -6.9         -74.7       -20.1        n/a     n/a                                 16,206, 62.8%
- tile-place-d6       tile       placement    db94541    -3.6         -51.4       -20.0        n/a     n/a                                 22,407, 57.7%
- cluster-place-d6    cluster    placement    0131f66    +6.6         0           -5.3         n/a     n/a                                 17,120 own, 637.6 x 119.6 um
- tile-cts-1          tile       CTS          4952fef    +1.3         0           +7.1         n/a     n/a                                 25,326, 63.7%
- tile-route-1        tile       final        4952fef    +3.1         0           +5.1         0       0 router, 0 DRC                     25,358, 63.8%
- cluster-cts-1       cluster    CTS          74f6c0d    +5.1         0           -3.0         n/a     n/a                                 26,785 own
- cluster-groute-1    cluster    g. route     74f6c0d    -58.6        -199.3      -21.1        0       n/a                                 27,715 own
- tile-place-2        tile       placement    d458ab5    -6.3         -61.9       -19.9        n/a     n/a                                 23,126, 58.6%
- tile-final-2        tile       final        d458ab5    +2.5         0           +9.6         0       0 router, 0 DRC                     26,505, 65.4%
- cluster-place-2     cluster    placement    792e8d6    +6.6         0           -0.2         n/a     n/a                                 17,321 own, 6,205 scan flops
- cluster-cts-2       cluster    CTS          792e8d6    +8.2         0           +3.2         n/a     n/a                                 24,045 own
- cluster-route-A     cluster    d. route     81f3ac3    +6.5 (GR)    0           -8.4 (GR)    0       203 router markers                  24,397 own
- cluster-route-C     cluster    g. route     3239b99    +2.9         0           -9.0         0       stopped, DRT-0206                   24,369 own
- cluster-route-E     cluster    d. route     94d9dcf    +1.3 (GR)    0           -9.3 (GR)    0       4 at pass 40, running 24,357 own
-==================  =========  ===========  =========  ===========  ==========  ===========  ======  ==================================  ==============================
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
+ run                 level      stage        commit     WNS (ps)     TNS (ps)    hold (ps)    ovfl    DRC                   cells, area
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
+ tile-place-d4       tile       placement    none       -6.9         -74.7       -20.1        n/a     n/a                   16,206, 62.8%
+ tile-place-d6       tile       placement    db94541    -3.6         -51.4       -20.0        n/a     n/a                   22,407, 57.7%
+ cluster-place-d6    cluster    placement    0131f66    +6.6         0           -5.3         n/a     n/a                   17,120 own, 637.6 x 119.6 um
+ tile-cts-1          tile       CTS          4952fef    +1.3         0           +7.1         n/a     n/a                   25,326, 63.7%
+ tile-route-1        tile       final        4952fef    +3.1         0           +5.1         0       0 router, 0 DRC       25,358, 63.8%
+ cluster-cts-1       cluster    CTS          74f6c0d    +5.1         0           -3.0         n/a     n/a                   26,785 own
+ cluster-groute-1    cluster    g. route     74f6c0d    -58.6        -199.3      -21.1        0       n/a                   27,715 own
+ tile-place-2        tile       placement    d458ab5    -6.3         -61.9       -19.9        n/a     n/a                   23,126, 58.6%
+ tile-final-2        tile       final        d458ab5    +2.5         0           +9.6         0       0 router, 0 DRC       26,505, 65.4%
+ cluster-place-2     cluster    placement    792e8d6    +6.6         0           -0.2         n/a     n/a                   17,321 own, 6,205 scan flops
+ cluster-cts-2       cluster    CTS          792e8d6    +8.2         0           +3.2         n/a     n/a                   24,045 own
+ cluster-route-A     cluster    d. route     81f3ac3    +6.5 (GR)    0           -8.4 (GR)    0       203 router markers    24,397 own
+ cluster-route-C     cluster    g. route     3239b99    +2.9         0           -9.0         0       stopped, DRT-0206     24,369 own
+ cluster-route-E     cluster    d. route     94d9dcf    +1.3 (GR)    0           -9.3 (GR)    0       4 at pass 40          24,357 own
+==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
 cluster-place-d6.rst, tile-signoff-1.rst (the tile's first pass to GDS and
