@@ -39,7 +39,7 @@ define cluster_run
 endef
 
 .PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image \
-  cluster-check cluster-early cluster-ci cluster-cts cluster-route cluster-final cluster-gds cluster-signoff
+  cluster-check cluster-early cluster-ci cluster-cts cluster-groute cluster-route cluster-final cluster-gds cluster-signoff
 
 # synthesis, with the tile as a black box
 $(eval $(call cluster_stamp,synth,$(CLUSTER_RTL) flow/common/kit.tcl flow/cluster/synth.tcl))
@@ -96,8 +96,15 @@ $(CLUSTER_BUILD)/5_cts.odb: $(CLUSTER_BUILD)/stamps/cts
 	@cat $(CLUSTER_BUILD)/reports/5_cts_summary.txt
 cluster-cts: $(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BUILD)/reports/5_cts.png
 
-# global and detailed routing
-$(eval $(call cluster_stamp,route,$(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BACKEND) flow/cluster/route.tcl))
+# global routing with repair on its parasitics
+$(eval $(call cluster_stamp,groute,$(CLUSTER_BUILD)/5_cts.odb $(CLUSTER_BACKEND) flow/cluster/groute.tcl))
+$(CLUSTER_BUILD)/6_groute.odb: $(CLUSTER_BUILD)/stamps/groute
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/groute.tcl,6_groute)
+	@cat $(CLUSTER_BUILD)/reports/6_groute_summary.txt
+cluster-groute: $(CLUSTER_BUILD)/6_groute.odb
+
+# detailed routing
+$(eval $(call cluster_stamp,route,$(CLUSTER_BUILD)/6_groute.odb $(CLUSTER_BACKEND) flow/cluster/route.tcl))
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/stamps/route
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/route.tcl,6_route)
 	@cat $(CLUSTER_BUILD)/reports/6_route_summary.txt
