@@ -39,7 +39,7 @@ define cluster_run
 endef
 
 .PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image \
-  cluster-check cluster-early cluster-ci cluster-cts cluster-groute cluster-route cluster-final cluster-gds cluster-signoff
+  cluster-check cluster-early cluster-ci cluster-cts cluster-groute cluster-route cluster-eco cluster-final cluster-gds cluster-signoff
 
 # synthesis, with the tile as a black box
 $(eval $(call cluster_stamp,synth,$(CLUSTER_RTL) flow/common/kit.tcl flow/cluster/synth.tcl))
@@ -110,9 +110,32 @@ $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/stamps/route
 	@cat $(CLUSTER_BUILD)/reports/6_route_summary.txt
 cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 
+# ECO on the routed database: timing repair on extracted wires, then the
+# touched nets routed again. A router stop on a pin without an access point
+# names its net, which the next attempt clears and routes afresh.
+$(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BACKEND) flow/cluster/eco.tcl))
+$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/stamps/eco
+	@rm -f $(CLUSTER_BUILD)/reports/6_eco_clear.txt
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl,6_eco)
+	@cat $(CLUSTER_BUILD)/reports/6_eco_summary.txt
+
+$(eval $(call cluster_stamp,eco_route,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
+$(CLUSTER_BUILD)/6_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
+	@mkdir -p $(CLUSTER_LOGS)
+	@echo "cluster: 6_eco_route"
+	@for attempt in 1 2 3; do \
+	  log=$(CLUSTER_LOGS)/6_eco_route.log; \
+	  if CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
+	  cp $$log $$log.$$attempt; \
+	  if [ $$attempt = 3 ] || ! grep -q "router stopped, [1-9]" $$log; then tail -n 30 $$log; exit 1; fi; \
+	  echo "cluster: 6_eco_route again, with the nets that stopped attempt $$attempt cleared"; \
+	done
+	@cat $(CLUSTER_BUILD)/reports/6_eco_route_summary.txt
+cluster-eco: $(CLUSTER_BUILD)/6_eco_route.odb
+
 # fill, final database, DEF, netlist and parasitics
 CLUSTER_SPEF := $(foreach corner,SS TT FF,$(CLUSTER_BUILD)/7_final_$(corner).spef)
-$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
+$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_eco_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
 $(CLUSTER_BUILD)/7_final.odb: $(CLUSTER_BUILD)/stamps/final
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl,7_final)
 	@cat $(CLUSTER_BUILD)/reports/7_final_summary.txt

@@ -5,7 +5,7 @@ source flow/cluster/summary.tcl
 set build_dir build/cluster
 set report_dir $build_dir/reports
 
-read_db $build_dir/6_route.odb
+read_db $build_dir/6_eco_route.odb
 read_kit_liberty {SS FF}
 foreach corner {SS FF} {
   read_liberty -corner $corner [tile_liberty $corner]

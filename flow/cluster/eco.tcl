@@ -1,0 +1,112 @@
+source flow/common/openroad.tcl
+source flow/cluster/views.tcl
+source flow/cluster/strip.tcl
+source flow/cluster/summary.tcl
+
+set build_dir build/cluster
+set report_dir $build_dir/reports
+
+read_db $build_dir/6_route.odb
+read_kit_liberty {SS FF}
+foreach corner {SS FF} {
+  read_liberty -corner $corner [tile_liberty $corner]
+}
+set ::clock_tree_built 1
+read_sdc constraints/cluster_clocks.sdc
+read_sdc constraints/cluster_flow.sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_dont_use $dont_use_place
+
+set tile_cells [get_cells -filter "ref_name == ct_tile" *]
+set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
+
+set block [ord::get_db_block]
+
+# timing on the routed wires
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $report_dir/6_eco_start_hold_ff.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report_dir/6_eco_start_setup_ss.txt
+write_stage_summary 6_eco_start
+
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# repair
+# Hold is repaired with 4 ps to spare, because the routed wires of the new
+# buffers and their neighbours move the slack by a few picoseconds. Setup
+# keeps no margin, since the route stage leaves it met.
+global_route -start_incremental
+repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -hold -hold_margin 4
+
+# legalize the new cells
+# Every cell that was there before stays where it is, so only new and resized
+# cells move and the routed wires of the rest stay valid.
+set new_insts {}
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $before $name]} {
+    lappend new_insts $inst
+    continue
+  }
+  if {[lindex [dict get $before $name] 0] eq [[$inst getMaster] getName] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+lift_into_strip
+detailed_placement -max_displacement {60 100}
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
+set violations [check_placement -verbose]
+if {$violations > 0} {
+  utl::error FLW 801 "$violations placement violations"
+}
+
+# wires of the touched nets
+set touched {}
+set resized 0
+set moved 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$master eq [[$inst getMaster] getName] && $location eq [$inst getLocation]} continue
+    if {$master ne [[$inst getMaster] getName]} {
+      incr resized
+    } else {
+      incr moved
+    }
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+set edits [list "cells added" [llength $new_insts] "cells resized" $resized "cells moved" $moved \
+  "nets rerouted" [dict size $touched]]
+puts "eco: $edits"
+
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
+global_connect
+
+estimate_parasitics -global_routing
+write_stage_summary 6_eco $edits
+write_db $build_dir/6_eco.odb

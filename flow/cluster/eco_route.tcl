@@ -1,0 +1,84 @@
+source flow/common/openroad.tcl
+source flow/cluster/views.tcl
+source flow/cluster/summary.tcl
+
+set build_dir build/cluster
+set report_dir $build_dir/reports
+
+read_db $build_dir/6_eco.odb
+read_kit_liberty {SS FF}
+foreach corner {SS FF} {
+  read_liberty -corner $corner [tile_liberty $corner]
+}
+set ::clock_tree_built 1
+read_sdc constraints/cluster_clocks.sdc
+read_sdc constraints/cluster_flow.sdc
+set_propagated_clock [all_clocks]
+set_kit_parasitics
+set_routing_layers -signal M2-M7 -clock M4-M7
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+
+# nets named by an earlier attempt
+# The router can stop with DRT-1231 (a pin without an access point) on a net
+# that the ECO did not touch. The make rule then records that net in
+# 6_eco_clear.txt and starts again, and its wires are cleared here so that it
+# is routed afresh.
+set clear_file $report_dir/6_eco_clear.txt
+set cleared 0
+if {[file exists $clear_file]} {
+  set channel [open $clear_file]
+  foreach name [split [string trim [read $channel]] \n] {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+      incr cleared
+    }
+  }
+  close $channel
+}
+puts "eco route: $cleared nets cleared after an earlier stop"
+
+# detailed route
+set unrouted_before 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted_before
+  }
+}
+puts "eco route: $unrouted_before nets to route"
+if {[catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 32 -verbose 1} message]} {
+  set named 0
+  set channel [open $clear_file a]
+  foreach token [regexp -all -inline {[^\s'"`]+/[^\s'"`.,;:]+} $message] {
+    set iterm [$block findITerm $token]
+    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
+      puts $channel [[$iterm getNet] getName]
+      incr named
+    }
+  }
+  close $channel
+  puts "eco route: the router stopped, $named nets added to $clear_file"
+  error $message
+}
+check_antennas -report_file $report_dir/6_eco_route_antennas.txt
+write_db $build_dir/6_eco_route.odb
+
+set unrouted 0
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  if {[$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+    incr unrouted
+  }
+}
+
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
+  > $report_dir/6_eco_route_setup_ss.txt
+report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
+  > $report_dir/6_eco_route_hold_ff.txt
+write_stage_summary 6_eco_route [concat [list \
+  "drc markers" [drt::detailed_route_num_drvs] \
+  "unrouted" $unrouted] [core_clock_lines]]
