@@ -5,8 +5,7 @@ The cluster multiplies a stream of INT8 activation vectors by a stationary
 INT8 weight matrix of eight rows and ``8 * DEPTH`` columns, held in two weight
 sets. It accepts one vector and delivers one result of eight 32-bit sums every
 cycle of ``clk``. ``DEPTH`` is a package constant (``ct_pkg::DEPTH``), which is
-4 in this release. Widths below are given at ``DEPTH`` 4 where a number reads
-more easily.
+6 in this release.
 
 All arithmetic is two's complement. Activations and weights are signed 8-bit
 values, and results wrap modulo 2^32.

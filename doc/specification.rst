@@ -26,10 +26,10 @@ Levels
  cluster   ct_cluster    top                 12,000 own        VDD_AO, VSS
 ========  ============  ==================  ================  ============
 
-``DEPTH`` is 4 in this release (``ct_pkg``). It may be set from 3 to 6, and was
+``DEPTH`` is 6 in this release (``ct_pkg``). It may be set from 3 to 6, and was
 chosen after the first synthesis so that the total comes nearest 196,000
-placed cells. The activation port is ``64 * DEPTH`` bits wide. At ``DEPTH`` 4
-the cluster performs 256 multiply-accumulates per cycle.
+placed cells. The activation port is ``64 * DEPTH`` bits wide. At ``DEPTH`` 6
+the cluster performs 384 multiply-accumulates per cycle.
 
 Pipeline
 --------

@@ -118,7 +118,7 @@ otherwise fan out to every partial-product bit inside the tree stage. Lane
 and compresses them with sign-extension constants in one carry-save tree to a
 pair of 32-bit rows, which is registered. The add stage sums the partial sum
 and the pair with one 3:2 row and a 32-bit carry-propagate adder. The tallest
-column of the tree holds 20 bits at ``DEPTH`` 4.
+column of the tree holds 30 bits at ``DEPTH`` 6.
 
 Test logic
 ----------

@@ -1028,13 +1028,10 @@ module ct_cluster_tb;
     test_se = 0;
     repeat (12) @(posedge clk);
 
-    // launch and capture pulses
+    // launch and capture pulses, exactly two, which the daisy relays show
     tile_edge(0);
     forget_chains();
     tile_edge(0);
-    if (test_daisy)
-      for (int t = 0; t < TILE_COUNT; t++)
-        tile_channel_known[t] = '0;
   endtask
 
   task automatic capture();
@@ -1056,6 +1053,21 @@ module ct_cluster_tb;
     repeat (4) @(posedge clk);
     tclk_run = 1;
     repeat (3) @(posedge tclk);
+  endtask
+
+  // In test mode the core clock is tclk while test_se is high, so rst_n
+  // with tclk stopped gives the relays no edge. The controller's own
+  // assertion is off while rst_n is low, and the low time covers the
+  // synchronizer's view of test_se falling.
+  task automatic reset_in_shift();
+    @(negedge clk);
+    #(CLK_DRIVE);
+    rst_n = 0;
+    repeat (12) @(posedge clk);
+    @(negedge clk);
+    #(CLK_DRIVE);
+    rst_n = 1;
+    repeat (4) @(posedge clk);
   endtask
 
   function automatic int reference_tile();
@@ -1157,7 +1169,8 @@ module ct_cluster_tb;
   endfunction
 
   // back to functional traffic after test mode, by rst_n and a weight reload
-  task automatic recover_after_test();
+  // unless the test left the weights alone
+  task automatic recover_after_test(bit reload = 1);
     @(posedge clk);
     #(0.3);
     rst_n = 0;
@@ -1166,8 +1179,9 @@ module ct_cluster_tb;
     #(0.3);
     rst_n = 1;
     wait_for_acceptance();
-    load_weights();
-    start_traffic(90, 20, 80);
+    if (reload)
+      load_weights();
+    start_traffic(90, reload ? 20 : 0, 80);
     cycles(200);
     stop_traffic();
     wait_drained();
@@ -2065,6 +2079,14 @@ module ct_cluster_tb;
     daisy_burst(16, 8, -1, unmatched_chains | flop_chains, 1);
     exit_test();
 
+    // a mask load steps nothing but the masks, so the weights survive it
+    channel_checks = 0;
+    recover_after_test(0);
+    write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
+    enter_test(1);
+    daisy_burst(16, 8, -1, unmatched_chains | flop_chains, 1);
+    exit_test();
+
     write_test_register(8'hFF, 3'd0, 0, 0, 8'd24);
     enter_test(1);
     daisy_burst(24, 8);
@@ -2078,6 +2100,8 @@ module ct_cluster_tb;
     write_test_register(8'hFF, 3'd0, 0, 0, 8'd40);
     enter_test(1);
     daisy_burst(40, 8);
+    capture();
+    daisy_burst(0, 10);
     exit_test();
     enter_test(1);
     daisy_burst(40, 12);
@@ -2090,6 +2114,8 @@ module ct_cluster_tb;
     write_test_register(8'hFF, 3'd0, 0, 0, 8'd33);
     enter_test(1);
     daisy_burst(33, 30, 20);
+    reset_in_shift();
+    daisy_burst(0, 10);
     exit_test();
     if (model_fails() != 8'hFF)
       fail("model error: the wrong bit did not fail every tile");
