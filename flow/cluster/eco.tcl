@@ -25,8 +25,14 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "
 set block [ord::get_db_block]
 
 # timing on the routed wires
+# The extraction is read back for each corner, since extract_parasitics
+# alone leaves the timer of a two-corner session without parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_eco_start.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_eco_start.spef
+}
 report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
   > $report_dir/6_eco_start_hold_ff.txt
 report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report_dir/6_eco_start_setup_ss.txt

@@ -48,6 +48,9 @@ extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
 write_spef $build_dir/7_final_SS.spef
 file copy -force $build_dir/7_final_SS.spef $build_dir/7_final_TT.spef
 file copy -force $build_dir/7_final_SS.spef $build_dir/7_final_FF.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/7_final_$corner.spef
+}
 
 # reports
 set timing $report_dir/7_final_timing.rpt

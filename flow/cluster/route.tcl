@@ -60,8 +60,14 @@ foreach net [$block getNets] {
   }
 }
 
+# The extraction is read back for each corner, since extract_parasitics
+# alone leaves the timer of a two-corner session without parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
+write_spef $build_dir/6_route.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/6_route.spef
+}
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
   > $report_dir/6_route_setup_ss.txt
 report_checks -path_delay min -scenes FF -group_path_count 5 -digits 1 > $report_dir/6_route_hold_ff.txt
