@@ -104,8 +104,75 @@ dict for {name net} $touched {
     odb::dbWire_destroy [$net getWire]
   }
 }
+# supply pads at the tile edges
+# The route stage clears via stacks within 0.3 um of a tile's west or east
+# edge only where they lie wholly below the tile's top, so the stack on the
+# channel rail at the tile's top edge keeps its M3 pad. Vertical wires to the
+# tile's west pins pass it at end-of-line distance (two markers at tile 5 in
+# the route stage). Those pads and their vias below M6 go here, and
+# check_power_grid confirms that every rail stays joined.
+set dbu [$block getDbUnitsPerMicron]
+set clearance [expr {round(0.3 * $dbu)}]
+set tile_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ct_tile"} {
+    lappend tile_boxes [$inst getBBox]
+  }
+}
+set removed_pads 0
+foreach net_name {VDD_AO VSS VDD_C} {
+  foreach swire [[$block findNet $net_name] getSWires] {
+    foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        set via [expr {[$box getTechVia] ne "NULL" ? [$box getTechVia] : [$box getBlockVia]}]
+        set layer [[$via getTopLayer] getName]
+      } else {
+        set layer [[$box getTechLayer] getName]
+      }
+      if {$layer ni {M3 M4 M5 M6}} continue
+      foreach tile_box $tile_boxes {
+        if {[$box yMin] >= [$tile_box yMax] || [$box yMax] <= [$tile_box yMin]} continue
+        set near 0
+        foreach edge [list [$tile_box xMin] [$tile_box xMax]] {
+          if {[$box xMax] > $edge - $clearance && [$box xMin] < $edge + $clearance} {
+            set near 1
+          }
+        }
+        if {$near} {
+          odb::dbSBox_destroy $box
+          incr removed_pads
+          break
+        }
+      }
+    }
+  }
+}
+puts "eco: $removed_pads supply pads and vias removed beside tile edges"
+foreach net_name {VDD_AO VSS VDD_C} {
+  check_power_grid -net $net_name
+}
+
+# nets of the route stage's markers
+# The router left its last markers in place through its final passes, so
+# the signal nets that they name are routed again with the touched ones.
+set marker_nets 0
+set channel [open $report_dir/6_route_drc.rpt]
+foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
+  set net [$block findNet [string map {\\ {}} $name]]
+  if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+  if {![dict exists $touched [$net getName]]} {
+    incr marker_nets
+  }
+  dict set touched [$net getName] $net
+  if {[$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+close $channel
+puts "eco: $marker_nets nets of the route stage's markers routed again"
+
 set edits [list "cells added" [llength $new_insts] "cells resized" $resized "cells moved" $moved \
-  "nets rerouted" [dict size $touched]]
+  "pads removed" $removed_pads "nets rerouted" [dict size $touched]]
 puts "eco: $edits"
 
 set_global_routing_layer_adjustment M2-M3 0.25
