@@ -67,6 +67,11 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
+set added_masters {}
+foreach inst $new_insts {
+  dict incr added_masters [[$inst getMaster] getName]
+}
+puts "eco: cells added by master: $added_masters"
 lift_into_strip
 detailed_placement -max_displacement {60 100}
 foreach inst $locked {
@@ -158,7 +163,10 @@ foreach net_name {VDD_AO VSS VDD_C} {
 set marker_nets 0
 set channel [open $report_dir/6_route_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
-  set net [$block findNet [string map {\\ {}} $name]]
+  set net [$block findNet $name]
+  if {$net eq "NULL"} {
+    set net [$block findNet [string map {\\ {}} $name]]
+  }
   if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
   if {![dict exists $touched [$net getName]]} {
     incr marker_nets
