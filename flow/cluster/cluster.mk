@@ -113,7 +113,9 @@ cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 # ECO on the routed database: timing repair on extracted wires, then the
 # touched nets routed again. A router stop on a pin without an access point
 # names its net, which the next attempt clears and routes afresh.
-$(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BACKEND) flow/cluster/eco.tcl))
+$(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
+$(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef $(CLUSTER_BACKEND) \
+  flow/cluster/eco.tcl))
 $(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/stamps/eco
 	@rm -f $(CLUSTER_BUILD)/reports/6_eco_clear.txt
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl,6_eco)

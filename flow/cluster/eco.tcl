@@ -25,13 +25,11 @@ set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "
 set block [ord::get_db_block]
 
 # timing on the routed wires
-# The extraction is read back for each corner, since extract_parasitics
-# alone leaves the timer of a two-corner session without parasitics.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco_start.spef
+# The route stage's extraction is read here, because extract_parasitics
+# drops the router's patches from the database, and the next session's
+# router then finds thousands of broken nets.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_eco_start.spef
+  read_spef -corner $corner $build_dir/6_route.spef
 }
 report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
   > $report_dir/6_eco_start_hold_ff.txt
@@ -187,7 +185,10 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
 global_connect
-
-estimate_parasitics -global_routing
-write_stage_summary 6_eco $edits
 write_db $build_dir/6_eco.odb
+
+set channel [open $report_dir/6_eco_summary.txt w]
+foreach {name value} $edits {
+  puts $channel [format "%-14s %s" $name $value]
+}
+close $channel
