@@ -112,7 +112,8 @@ cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 
 # ECO on the routed database: timing repair on extracted wires, then the
 # touched nets routed again. A router stop on a pin without an access point
-# names its net, which the next attempt clears and routes afresh.
+# (DRT-1231) names the pin, whose net the next attempt clears and routes
+# afresh.
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
 $(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef $(CLUSTER_BACKEND) \
   flow/cluster/eco.tcl))
@@ -129,8 +130,10 @@ $(CLUSTER_BUILD)/6_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
 	  log=$(CLUSTER_LOGS)/6_eco_route.log; \
 	  if CLUSTER_TILE_VIEWS=$(CLUSTER_FINAL_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
 	  cp $$log $$log.$$attempt; \
-	  if [ $$attempt = 3 ] || ! grep -q "router stopped, [1-9]" $$log; then tail -n 30 $$log; exit 1; fi; \
-	  echo "cluster: 6_eco_route again, with the nets that stopped attempt $$attempt cleared"; \
+	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
+	  if [ $$attempt = 3 ] || [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
+	  echo "$$pins" >> $(CLUSTER_BUILD)/reports/6_eco_clear.txt; \
+	  echo "cluster: 6_eco_route again, with the net of $$pins cleared"; \
 	done
 	@cat $(CLUSTER_BUILD)/reports/6_eco_route_summary.txt
 cluster-eco: $(CLUSTER_BUILD)/6_eco_route.odb

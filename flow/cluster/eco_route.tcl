@@ -20,16 +20,30 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # nets named by an earlier attempt
-# The router can stop with DRT-1231 (a pin without an access point) on a net
-# that the ECO did not touch. The make rule then records that net in
-# 6_eco_clear.txt and starts again, and its wires are cleared here so that it
-# is routed afresh.
+# The router can stop with DRT-1231 (a pin without an access point) on a pin
+# that the ECO did not touch. The make rule then records that pin in
+# 6_eco_clear.txt and starts again, and the wires of its net are cleared
+# here so that the net is routed afresh.
+proc find_escaped {kind name} {
+  set block [ord::get_db_block]
+  foreach candidate [list $name [string map {\\ {}} $name]] {
+    set found [$block find$kind $candidate]
+    if {$found ne "NULL"} {
+      return $found
+    }
+  }
+  return NULL
+}
 set clear_file $report_dir/6_eco_clear.txt
 set cleared 0
 if {[file exists $clear_file]} {
   set channel [open $clear_file]
   foreach name [split [string trim [read $channel]] \n] {
-    set net [$block findNet $name]
+    set iterm [find_escaped ITerm $name]
+    if {$iterm eq "NULL"} {
+      utl::error FLW 811 "no pin $name in the database"
+    }
+    set net [$iterm getNet]
     if {$net ne "NULL" && [$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
       incr cleared
@@ -48,20 +62,7 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $unrouted_before nets to route"
-if {[catch {detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 32 -verbose 1} message]} {
-  set named 0
-  set channel [open $clear_file a]
-  foreach token [regexp -all -inline {[^\s'"`]+/[^\s'"`.,;:]+} $message] {
-    set iterm [$block findITerm $token]
-    if {$iterm ne "NULL" && [$iterm getNet] ne "NULL"} {
-      puts $channel [[$iterm getNet] getName]
-      incr named
-    }
-  }
-  close $channel
-  puts "eco route: the router stopped, $named nets added to $clear_file"
-  error $message
-}
+detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 32 -verbose 1
 check_antennas -report_file $report_dir/6_eco_route_antennas.txt
 write_db $build_dir/6_eco_route.odb
 
