@@ -162,9 +162,9 @@ $(CLUSTER_LYT): $(CLUSTER_KIT)/KLayout/asap7.lyt
 	@mv $@.new $@
 $(CLUSTER_BUILD)/7_final.gds: $(CLUSTER_BUILD)/7_final.def $(CLUSTER_TILE_GDS) $(CLUSTER_LYT)
 	$(call cluster_run,klayout -zz -rd design_name=ct_cluster -rd in_def=$(CLUSTER_BUILD)/7_final.def \
-	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_TILE_GDS)" -rd seal_file= -rd out_file=$@.new \
+	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_TILE_GDS)" -rd seal_file= -rd out_file=$(CLUSTER_BUILD)/7_final.partial.gds \
 	  -rd tech_file=$(CLUSTER_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,7_gds)
-	@mv $@.new $@
+	@mv $(CLUSTER_BUILD)/7_final.partial.gds $@
 	@grep -E "ERROR|All LEF cells" $(CLUSTER_LOGS)/7_gds.log
 cluster-gds: $(CLUSTER_BUILD)/7_final.gds
 cluster-final: $(CLUSTER_BUILD)/7_final.gds $(CLUSTER_BUILD)/reports/7_final.png
