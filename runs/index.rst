@@ -22,6 +22,8 @@ informational.
  cluster-route-A     cluster    d. route     81f3ac3    +6.5 (GR)    0           -8.4 (GR)    0       203 router markers    24,397 own
  cluster-route-C     cluster    g. route     3239b99    +2.9         0           -9.0         0       stopped, DRT-0206     24,369 own
  cluster-route-E     cluster    d. route     94d9dcf    +1.3 (GR)    0           -9.3 (GR)    0       4 at pass 40          24,357 own
+ cluster-route-F     cluster    d. route     6686aff    -31.5        -990.2      -17.3        0       4 router markers      24,357 own
+ cluster-eco-1       cluster    ECO route    127c2af    -47.6        -2,293.5    +2.1         0       1 router marker       24,538 own
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -31,11 +33,14 @@ global route), tile-eco-1.rst (the first ECO attempt, which did not route), chec
 inputs), tile-signoff-2.rst (the tile rebuilt on the frozen RTL, SIGNOFF PASS),
 cluster-cts-2.rst (the top's clock tree rebuilt with gate copies and a strip
 tree), cluster-route-1.rst (three routing attempts of the top and their
-fixes).
+fixes), cluster-route-2.rst (the top's detailed route, its ECO stage and its
+final database).
 
 Row tile-final-2 gives the sign-off figures (setup at SS, hold at FF over all
 modes). The cluster-cts-2 row is from the rebuilt top on the fixed RTL; the
-route rows give global-route figures with global-route parasitics.
+route rows A to E give global-route figures with global-route parasitics,
+and rows F and eco-1 the flow's figures from extraction (flow SDC, all
+modes together).
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight
