@@ -2,7 +2,7 @@ FLOW_THREADS ?= 6
 SIGNOFF_CORES ?= 4
 export FLOW_THREADS
 
-.PHONY: all ci lock function-tile function-cluster ir-drop signoff clean
+.PHONY: all ci lock function-tile function-cluster ir-drop signoff handoff clean
 
 all: tile-place cluster-place
 
@@ -25,7 +25,7 @@ function-tile:
 	signoff run signoff/tile.toml -j $(SIGNOFF_CORES) --only lock,design,bench,mutants,coverage --out build/ci/tile-function
 
 clean:
-	rm -rf build/tile build/cluster build/ci build/checks build/signoff build/kit
+	rm -rf build/tile build/cluster build/ci build/checks build/signoff build/kit build/handoff
 
 # static drop per rail at 1.25 times the workload power, both levels, with maps
 IR_SUPPLY ?= 0.7
@@ -40,3 +40,23 @@ signoff:
 	$(MAKE) cluster-signoff
 	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS)
 	$(MAKE) -k scan-shift flat-timing slvt-share ir-drop
+
+# hand-off views of both levels
+HANDOFF := build/handoff
+handoff: build/tile/7_final.gds build/cluster/7_final.gds tile-final-views
+	@mkdir -p $(HANDOFF)/tile $(HANDOFF)/cluster
+	cp build/tile/7_final.gds $(HANDOFF)/tile/ct_tile.gds
+	cp build/tile/7_final.v $(HANDOFF)/tile/ct_tile.v
+	for corner in SS TT FF; do cp build/tile/7_final_$$corner.spef $(HANDOFF)/tile/ct_tile_$$corner.spef; \
+	  cp build/tile/views_final/ct_tile_$$corner.lib $(HANDOFF)/tile/; done
+	cp build/tile/views_final/ct_tile.lef upf/ct_tile.upf constraints/tile_*.sdc $(HANDOFF)/tile/
+	cp build/cluster/7_final.gds $(HANDOFF)/cluster/ct_cluster.gds
+	cp build/cluster/7_final.v $(HANDOFF)/cluster/ct_cluster.v
+	for corner in SS TT FF; do cp build/cluster/7_final_$$corner.spef $(HANDOFF)/cluster/ct_cluster_$$corner.spef; done
+	cp upf/ct_cluster.upf constraints/cluster_*.sdc $(HANDOFF)/cluster/
+	CLUSTER_TILE_VIEWS=build/tile/views_final openroad -no_init -exit -threads $(FLOW_THREADS) \
+	  flow/cluster/abstract.tcl > $(HANDOFF)/cluster/abstract_lef.log 2>&1
+	for corner in SS TT FF; do CLUSTER_CORNER=$$corner CLUSTER_TILE_VIEWS=build/tile/views_final \
+	  openroad -no_init -exit -threads $(FLOW_THREADS) flow/cluster/abstract.tcl \
+	  > $(HANDOFF)/cluster/abstract_$$corner.log 2>&1 || exit 1; done
+	ls -l $(HANDOFF)/tile $(HANDOFF)/cluster
