@@ -114,21 +114,16 @@ reason = "the four-phase run request and its acknowledges, and the sticky fail b
 # test configuration
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.group", "u_apb_regs.observe", "u_apb_regs.mask_load", "u_apb_regs.shift_len", "u_apb_regs.top_chains"]
+from = ["u_apb_regs.group", "u_apb_regs.observe", "u_apb_regs.mask_load", "u_apb_regs.top_chains"]
 reason = "TEST is written only outside test mode, as the interface specification requires, and holds while the fabric, the tiles and the clock gates use it"
 
-[[crossing]]
-scheme = "synchroniser"
-from = ["test_se"]
-to = ["u_clock_ctrl.u_se_sync.meta_q"]
-modes = ["capture", "shift_star", "shift_daisy"]
-reason = "the test clock controller sees the fall of test_se through a two-stage synchronizer on clk"
-
+# The SDC bounds test_se in every test mode, so the checker takes it as a
+# synchronous input and finds no crossing into its synchronizer.
 [[crossing]]
 scheme = "static"
 from = ["test_se"]
 modes = ["capture", "shift_star", "shift_daisy"]
-reason = "test_se rises before the first shift edge and falls five clk periods ahead of the launch pulse, bounded by a set_max_delay in each test mode"
+reason = "test_se rises before the first shift edge and falls five clk periods ahead of the launch pulse, bounded by a set_max_delay in each test mode; the test clock controller sees its fall through a two-stage synchronizer on clk"
 
 [[crossing]]
 scheme = "static"
@@ -140,6 +135,13 @@ scheme = "static"
 from = ["u_channel_fabric.chan_q", "u_channel_fabric.se_q", "u_channel_fabric.window_q", "g_tile[*].u_tile.chan_out"]
 modes = ["func", "capture", "tiles_off"]
 reason = "tclk is stopped while clk runs the core, so the fabric's channel and window registers hold through a capture, and the tiles' channel outputs are taken on the next shift edge"
+
+[[crossing]]
+scheme = "static"
+from = ["u_output_queue.g_entry[0].data_q[254]", "u_skew_spine.g_slice[*].g_step[*].slice_q", "u_skew_spine.g_stage[*].g_drop.beat_data_q"]
+to = ["u_channel_fabric.chan_out"]
+modes = ["func", "capture", "tiles_off"]
+reason = "the top's chains end in these registers, and chan_out takes them only while the chains shift on tclk; in these modes tclk is stopped while clk runs the core"
 
 # ports that idle in a mode
 [[crossing]]
