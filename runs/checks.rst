@@ -110,3 +110,51 @@ carry ``-ignore_clock_latency`` (constraints/cluster_capture.sdc; the early
 sign-off run on the placed top passes sdc, constrained and exceptions with
 it).
 
+
+Final netlists
+--------------
+
+On the final netlists of commit 127c2af (the top after its ECO stage) and
+the tile's final netlist of commit 2bd6f8e:
+
+- ``make xstate-netlist``: pass, 1,599 clk edges and 7 reads, no unknown.
+- ``make clamp-sim``: pass, 336 clamp outputs checked at 6,639 clk edges,
+  every clamp seen unknown at its input on 6,033 edges, 128 results over two
+  power-ups with 19,080 tile registers set unknown at each.
+- ``make scan-shift``: pass. Tile alone, 64 chains of 33 to 34 flops, 1,190
+  compares, a flipped bit in chain 25 seen at the right step. Daisy, 8
+  tiles, 448 relay checks, a flip in tile 5 chain 25 setting exactly FAIL
+  bit 5. Top, 8 chains of 775 to 776 flops, 802 or 803 bits checked at
+  ``chan_out`` for each, 344 held nets and ``pwr_req`` steady at all 1,578
+  shift edges.
+- ``make slvt-share``: pass, 13.82% in the tile, 0.12% in the top's own
+  24,538 cells, 12.40% over the cluster's 236,578 (limit 32%).
+- ``make ir-drop``: fail. At 1.25 times the workload power, over both
+  levels: VDD_C 3.15%, VDD_AO 3.59%, VSS 5.89% (limit 3%), from the top's
+  sign-off drops of 15.1, 20.1 and 30.0 mV (runs/cluster-signoff-1.rst).
+  Maps of the top's VDD_AO and VSS are in images/ir_cluster_VDD_AO_1.png and
+  images/ir_cluster_VSS_1.png. The sign-off run reports VDD_C voltages at the
+  top only at the eight tile instances, so the script's map of the top's
+  VDD_C holds eight points and is not committed; the tile's own VDD_C map
+  stands in images/ir_tile_VDD_C.png.
+- ``make flat-timing``: fail, one sta session a mode and corner:
+
+=============  ===================  =======================
+ mode           setup WNS SS (ps)    hold WNS SS / FF (ps)
+=============  ===================  =======================
+ func           -42.2                -16.8 / -13.4
+ capture        -61.9                +16.0 / +1.0
+ shift_star     -47.6                -14.2 / -10.7
+ shift_daisy    -47.6                -14.2 / -10.7
+ tiles_off      -42.2                -16.8 / -13.4
+=============  ===================  =======================
+
+The capture and shift setup misses at the top are the TEST.TOP_CHAINS paths
+that sign-off also reports; flat timing adds paths into the tiles that the
+tile's Liberty view does not show: ``g_tile[1].u_tile/wt_data_q[20]``
+(-42.2 ps in func, from the spine's last drop) and the test registers behind
+``chan_out`` in tiles 1 and 7 (-8.1 and -61.9 ps). The tile clock pins are
+36.4 ps apart at SS after extraction, so tiles that the tree reaches early
+lose setup on paths from the top. Hold misses at FF lie at the top's input
+registers (``u_input.beat_data`` and ``vector_data``, from ports with a
+minimum input delay of 0) and at spine scan inputs in shift.

@@ -1,5 +1,5 @@
 Cluster: detailed route of the top and its ECO stage
-===================================================
+====================================================
 
 The route stage was split in two (flow/cluster/groute.tcl writes
 6_groute.odb, flow/cluster/route.tcl routes it), so that detailed routing

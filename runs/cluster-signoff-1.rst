@@ -1,0 +1,115 @@
+Cluster: first whole sign-off run of the top
+============================================
+
+``signoff run signoff/cluster.toml -j 8`` (``make cluster-signoff``) on the
+final database of cluster-route-2.rst (commit 127c2af, GDS streamed after
+the fix in the commit that follows it), with the routed tile's views
+(build/tile/views_final) and the tile's passing run in build/signoff/tile.
+The verdict is not SIGNOFF PASS. The results, check by check:
+
+==============  ========  ===========================================================
+ check           result    what failed, and the cause found
+==============  ========  ===========================================================
+ lock            pass
+ design          pass      14 of 14
+ size            pass      cells inside ct_tile not counted
+ structure       pass
+ equiv           pass      compared with test_se = 0 and the scan links' inputs held
+ lvs             pass      metal and vias traced to the cells' and the tile's pins
+ coverage        pass
+ bench           pass      17 of 17 on RTL
+ power           pass
+ placement       pass
+ parasitics      pass
+ grid            pass      9 of 9
+ corners         pass
+ crossings       fail      see below; passes after the configuration fix
+ electrical      fail      slew at SS and one unbuffered port
+ slack           fail      capture and shift setup, func and tiles_off output setup
+                           and hold, shift hold
+ macros          fail      the top was floorplanned with the placed tile's LEF
+ ir              fail      every rail over the top's share of 1.6%
+ gatesim         fail      0 of 24, every run stops at time 0 on a tile assertion
+==============  ========  ===========================================================
+
+Slack
+-----
+
+The worst paths (build/signoff/cluster/timing)::
+
+  setup/capture/SS      -47.6 ps  u_apb_regs.top_chains/QN to u_skew_spine.g_stage[4].g_drop.u_vector_gate.u_icg_copy35/SE, 109 endpoints
+  setup/shift_*/SS      -47.6 ps  the same paths
+  output_setup/func/SS  -11.1 ps  u_clock_ctrl.u_clk_reset.sync_q/QN to wt_ready
+  hold/func/FF           -2.9 ps  wt_data[43] to u_input.beat_data[43]/D, 56 endpoints, 71.7 ps in all
+  hold/shift_*/FF        -1.2 ps  chan_in[3] to u_skew_spine.g_slice[5].g_step[4].slice_q[17]/SI
+  (tiles_off as func)
+
+The first is the one-period bound that constraints/cluster_clocks.sdc puts
+on every pclk to clk crossing, met by 1.7 ps on the ECO's estimate and
+missed once the scan-enable distribution was routed again after the
+DRT-1231 stop. The hold misses are at the input ports, where the flow's
+own timing (flow SDC) read +2.1 ps. All of them are in reach of another ECO
+round on the routed database.
+
+Electrical
+----------
+
+75 pins over the 320 ps slew limit at SS in every mode, the worst
+``_09807_/A`` at 412 ps. The ECO stage repairs timing but not slew, and the
+nets it routed again are longer than their estimate. ``port_buffers``
+names ``chan_in[6]``, which meets logic with no buffer between.
+
+Macros
+------
+
+``lef/ct_tile``: 12 differences from the LEF that the layout was made with.
+The top's database takes the tile's abstract from its floorplan stage, which
+reads the placed tile's views. Its obstructions start at y = 0.517 um,
+those of the routed tile's LEF at 0.139 um, on every layer. Pins are the
+same. The top's floorplan must read the routed tile's abstract, or the
+placed tile's must be written with the routed tile's outline of
+obstructions.
+
+IR drop
+-------
+
+Static, at the bumps given as power sources::
+
+  drop/VDD_C   2.16 %  15.1 mV at g_tile[7].u_tile (574.5, 41.9)
+  drop/VSS     4.28 %  30.0 mV at clkstrip_0_0_0_0_0_0aa (6.0, 89.4)
+  drop/VDD_AO  2.87 %  20.1 mV at u_skew_spine.g_stage[4].g_drop.u_vector_gate.u_icg_copy16 (234.0, 92.9)
+
+The limit is the top's share of 1.6%. The worst points lie far from a bump
+of their rail: VSS in the input region at the west end, about 90 um from
+the nearest VSS bump, and VDD_AO midway between its bumps at x = 38 to 46
+and 342 to 350 um, since the top has only six VDD_AO source points. The
+bump pattern needs more VDD_AO and VSS bumps over the strip and the end
+regions; that is a change of the power grid stage and a rebuild of the top.
+
+Gate-level simulation
+---------------------
+
+Every run of both netlists stops at 0.000 ns::
+
+  %Error: ct_tile.sv:155: Assertion failed in ct_cluster_tb.dut.u_g_tile[3].u_tile: booth digit selects both multiples
+
+At the top the tiles are simulated as RTL under the top's netlist. With
+random or all-ones initial values, the tile's ``rst_n`` (from the top's
+reset synchronizer, whose netlist flop takes its asynchronous reset only at
+the first clock edge) and ``booth_valid_q`` both start at 1, and the
+Booth-digit assertion checks registers that no reset has cleared yet. The
+tile's own gate-level runs (tile netlist, no assertion) pass 24 of 24 with
+the same bench. The assertion needs a guard against values from before the
+first reset, which is an RTL change of the tile and a rebuild of both
+levels.
+
+Crossings
+---------
+
+Three entries of signoff/cluster.toml did not fit the layout: the top's
+chain ends (the last flop of each chain into ``u_channel_fabric.chan_out``)
+were unlisted in func, capture and tiles_off, and the entries for
+``test_se``'s synchronizer and ``u_apb_regs.shift_len`` matched no crossing.
+After the fix (the chain ends listed as static outside shift, the two
+entries dropped) ``signoff run signoff/cluster.toml --only crossings``
+passes.

@@ -10,13 +10,15 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after its clock tree, commit 94d9dcf](runs/images/cluster_cts_2.png)
+![cluster after routing and its ECO stage, commit 127c2af](runs/images/cluster_final_1.png)
 
 The figures below come from the runs recorded in runs/. The tile is signed
 off: its whole `signoff` run on commit 2bd6f8e gives SIGNOFF PASS. The
-cluster is **not signed off**: the top is placed with its scan chains and has
-its clock tree and global route, and its detailed routing is open
-(runs/cluster-route-1.rst).
+cluster is **not signed off**. The top is routed to GDS (commit 127c2af and
+the GDS fix after it), with a scripted ECO stage on the routed database,
+and its first whole `signoff` run is recorded in runs/cluster-signoff-1.rst:
+lvs, equivalence, bench, coverage, power and grid pass, while slack,
+electrical, macros, IR drop and gate-level simulation fail.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -24,18 +26,21 @@ its clock tree and global route, and its detailed routing is open
 | tile setup at SS, 5% OCV, routed | slack >= 0 | +2.53 ps, all modes | runs/tile-signoff-2.rst |
 | tile hold at SS and FF, routed | slack >= 0 | +9.61 ps (FF) | runs/tile-signoff-2.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile-signoff-2.rst, runs/signoff.csv |
-| cluster setup at SS, 5% OCV | slack >= 0 | +1.3 ps at global route, not routed | runs/cluster-route-1.rst (run E, 94d9dcf) |
-| cluster hold at FF | slack >= 0 | -9.3 ps at global route, not routed | runs/cluster-route-1.rst (run E, 94d9dcf) |
-| flat setup and hold across the hierarchy | slack >= 0 | not run on final netlists; with the top at its clock tree, hold misses only at the top's input registers | runs/checks.rst |
-| SLVT share of cells | <= 32% | 13.82% tile (routed), 0.05% top (placed), 12.78% in all | runs/checks.rst |
-| static IR drop per rail at 1.25 x workload power | <= 3% | tile alone 0.43% at workload power (signoff); top not run | runs/tile-signoff-2.rst |
+| cluster setup at SS, 5% OCV, routed | slack >= 0 | -47.6 ps in capture and shift (TEST.TOP_CHAINS to the spine's clock-gate enables), -11.1 ps at wt_ready in func | runs/cluster-signoff-1.rst (127c2af) |
+| cluster hold at FF, routed | slack >= 0 | -2.9 ps at 56 input-port endpoints (func), -1.2 ps (shift); the flow read +2.1 ps | runs/cluster-signoff-1.rst (127c2af) |
+| cluster router markers | 0 | 1 (M2 spacing at tile 5's west edge) | runs/cluster-route-2.rst (127c2af) |
+| cluster sign-off | SIGNOFF PASS | not passed: slack, electrical, macros, ir and gatesim fail (crossings passes after a configuration fix); lvs, equiv, bench, coverage, power, grid and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
+| flat setup and hold across the hierarchy | slack >= 0 | setup -61.9 ps (capture), -42.2 ps (func); hold -13.4 ps at FF | runs/checks.rst (127c2af) |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.12% top, 12.40% in all (final netlists) | runs/checks.rst (127c2af) |
+| static IR drop per rail at 1.25 x workload power | <= 3% | VDD_C 3.15%, VDD_AO 3.59%, VSS 5.89% over both levels | runs/checks.rst (127c2af) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass on the tile's final and the top's placed netlist (336 clamps) | runs/checks.rst |
-| scan shift through every chain | every chain, star and daisy | tile: pass on the final netlist (64 chains of 33 to 34); top: pass on the placed netlist (8 chains of 775 to 776) | runs/checks.rst |
-| testbench on RTL and on the tile's final netlist | BENCH PASS | pass, 12 runs; gatesim pass on the tile | signoff |
+| clamp simulation | no unknown past a clamp | pass on the final netlists of both levels (127c2af) | runs/checks.rst |
+| four-state reset check | no unknown control output | pass on the final netlists of both levels (127c2af) | runs/checks.rst |
+| scan shift through every chain | every chain, star and daisy | pass on the final netlists: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | runs/checks.rst (127c2af) |
+| testbench on RTL and netlists | BENCH PASS | pass, 12 runs on RTL; gatesim 24 of 24 on the tile (6b6e16b); 0 of 24 at the cluster, stopped at 0 ns by a tile assertion | signoff, runs/cluster-signoff-1.rst |
 | coverage | 90% lines and branches | 98.9% and 98.4% (cluster), 100% (tile) | signoff --only coverage |
-| mutants | 26/30 and 14/20 caught | 27/30 and 16/20 (cluster), 30/30 and 18/20 (tile) | signoff --only mutants |
+| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster, 6b6e16b), 30/30 and 18/20 (tile) | signoff --only mutants |
 
 ## Status
 
@@ -50,28 +55,36 @@ RTL of both levels at full size (`DEPTH` 6), reference model and testbench
 scan-inserted netlists), UPF, constraints by mode at both levels, the tile
 from RTL to GDS with its routed views and SIGNOFF PASS, the top's scan
 insertion (6,205 flops in eight chains of 775 to 776), the top's clock tree
-(clock-gate copies at their registers and a strip tree of equal depth,
-runs/cluster-cts-2.rst), and the project's own checks on bad inputs
+(runs/cluster-cts-2.rst), the top's routing, ECO stage, final database and
+GDS (runs/cluster-route-2.rst), and the project's own checks on bad inputs
 (runs/checks.rst).
 
 Open, each listed in signoff/pending or below:
 
-- The top's detailed routing, GDS and whole `signoff` run. Three faults
-  stopped earlier runs and were fixed in the scripts (power via stacks at
-  the tile edges, the incremental global route, a router connectivity error
-  on pins in the strip's first row above a tile, now kept empty). The run on
-  commit 94d9dcf had 4 router markers left at pass 40 of 64
-  when this session ended (runs/cluster-route-1.rst). The `levels` check and
-  the top's `drc` and `lvs` follow from its sign-off run. Its hold at FF was
-  -9.3 ps at global route, so a hold repair on the routed top is likely to
-  be needed.
-- Flat timing of both levels, and the clamp simulation, the four-state reset
-  check and the SLVT share on the top's final netlist (they pass on its
-  placed netlist with the tile's final one), and the IR drop and maps of
-  the top, all of which need the top's final database.
-- The scan shift simulation of the top's chains (`make scan-shift-top`)
-  passes on the placed top of commit 792e8d6 (runs/checks.rst); it has not
-  run on a final netlist of the top.
+- Cluster sign-off (runs/cluster-signoff-1.rst lists every miss, and
+  signoff/pending holds a row for each). In reach of another ECO round on
+  the routed database: setup of -47.6 ps on the one-period pclk to clk
+  bound from `u_apb_regs.top_chains` to the SE pins of the spine's
+  clock-gate copies, -11.1 ps at `wt_ready`, hold of -2.9 ps at the input
+  ports, 75 pins over the slew limit, an unbuffered `chan_in[6]`, and one
+  router marker at tile 5's west edge. Needing a rebuild of the top: the IR
+  drop (VDD_C 2.16%, VSS 4.28%, VDD_AO 2.87% against the top's 1.6%, from
+  too few VDD_AO and VSS bumps over the strip and the west end), and the
+  tile abstract that the top was floorplanned with (the placed tile's, whose
+  obstructions differ from the routed tile's in their lower edge).
+- Gate-level simulation at the cluster stops at 0 ns in every run on the
+  tile RTL's Booth-digit assertion, which checks registers set by random
+  initial values before the first reset reaches the tile. A guard needs an
+  RTL change of the tile, so both levels are rebuilt after it.
+- Flat timing misses paths into the tiles (-42.2 ps into tile 1's weight
+  registers, -61.9 ps to tile 7's test registers) that the tile's Liberty
+  view does not show, with the tile clock pins 36.4 ps apart at SS.
+- The tile clock pins are 36.4 ps apart at SS after extraction (28.4 ps at
+  FF), against about 1.6 ps in the clock-tree stage's estimate. The spread
+  has not been traced.
+- The sign-off run reports VDD_C voltages at the top only at the eight tile
+  instances, so no map of the top's VDD_C grid is committed; the tile's own
+  VDD_C map stands in.
 - On a netlist the testbench's `daisy` run keeps every chain masked, because
   a daisy window always follows a capture and masks change only between
   windows, so it checks the relay, windows and FAIL there but not chain
@@ -79,6 +92,12 @@ Open, each listed in signoff/pending or below:
 - The top still adds about 4,500 hold buffers at its clock tree, most on the
   input registers, which the strip tree reaches later than the mean arrival
   that the port budgets count from.
+- Mutants that survive the bench, each equivalent to the specified
+  behaviour at the cluster's ports: a psum clamp enable stuck at 1 (the
+  queue loads only valid results), the spine clock-gate enable with
+  `test_se` stuck at 0 (no traffic in test mode), the tile's valid-gate
+  enable with `rst_n` stuck at 1 (the tile reset outlasts the stall), and a
+  tile-reset hold count of 12 (still inside the 18 to 32 cycle window).
 
 ## Use
 
@@ -92,6 +111,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
 | `make signoff` | both levels to GDS, `signoff run` on each, and the project's own checks on the final netlists (hours; outside CI) |
+| `make handoff` | the hand-off views of both levels in build/handoff: GDS, netlists, SPEF, SDC, UPF, the tile's LEF and Liberty, and the cluster's LEF and Liberty |
 
 `build/` holds every result and is made again by `make` from the committed
 files.
