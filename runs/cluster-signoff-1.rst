@@ -30,6 +30,12 @@ The verdict is not SIGNOFF PASS. The results, check by check:
  macros          fail      the top was floorplanned with the placed tile's LEF
  ir              fail      every rail over the top's share of 1.6%
  gatesim         fail      0 of 24, every run stops at time 0 on a tile assertion
+ exceptions      pass
+ sdc             pass      49 of 49
+ constrained     pass      40 of 40
+ rtl             pass
+ clocks          fail      clock slew at TT, skew of two port registers
+ routing         fail      one router marker at tile 5
 ==============  ========  ===========================================================
 
 Slack
@@ -102,6 +108,29 @@ tile's own gate-level runs (tile netlist, no assertion) pass 24 of 24 with
 the same bench. The assertion needs a guard against values from before the
 first reset, which is an RTL change of the tile and a rebuild of both
 levels.
+
+Clocks
+------
+
+::
+
+  slew/func/TT            175.7 ps (at most 60) at u_output_queue.g_entry[5].data_q[7]/CLK, 1,184 of 6,362 pins over
+  port_skew/func/SS/clk   52.4 ps (at most 45.45), u_clock_ctrl.u_clk_reset.sync_q/CLK at 536.7 ps against a mean of 589.2 ps
+
+The clock slew limit of 60 ps at the typical corner is missed at about a
+fifth of the top's clock pins, behind the clock-gate copies and strip-tree
+leaves. The clock-tree stage sized those drivers for the slow corner's
+general slew limit, not for the clock limit, so the tree must be rebuilt
+with stronger leaves or fewer registers per gate copy. The reset
+synchronizer's register sits at the west end, ahead of the strip tree's
+later taps.
+
+Routing
+-------
+
+One marker, as the ECO's router left it: M2 spacing between tile 5's
+obstruction and the wire to its ``wt_data`` pin (``tile_wt_data[370]``) at
+(393.55, 71.63) um.
 
 Crossings
 ---------
