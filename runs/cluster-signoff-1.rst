@@ -105,9 +105,13 @@ reset synchronizer, whose netlist flop takes its asynchronous reset only at
 the first clock edge) and ``booth_valid_q`` both start at 1, and the
 Booth-digit assertion checks registers that no reset has cleared yet. The
 tile's own gate-level runs (tile netlist, no assertion) pass 24 of 24 with
-the same bench. The assertion needs a guard against values from before the
-first reset, which is an RTL change of the tile and a rebuild of both
-levels.
+the same bench. The testbench holds ``rst_n`` low from time 0, so the
+netlist's asynchronous-reset flops never see a falling edge and take the
+reset only at the first clock edge, the same edge at which the tile checks
+its registers. Two fixes are open: a falling edge of ``rst_n`` shortly after
+time 0 in the testbench, as a power-on reset gives, or a guard in the tile's
+assertion, which is an RTL change and a rebuild of both levels. Neither was
+tried in this run.
 
 Clocks
 ------

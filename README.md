@@ -77,8 +77,11 @@ Open, each listed in signoff/pending or below:
   obstructions differ from the routed tile's in their lower edge).
 - Gate-level simulation at the cluster stops at 0 ns in every run on the
   tile RTL's Booth-digit assertion, which checks registers set by random
-  initial values before the first reset reaches the tile. A guard needs an
-  RTL change of the tile, so both levels are rebuilt after it.
+  initial values before the first reset reaches the tile. The testbench
+  holds `rst_n` low from time 0, so the netlist's asynchronous-reset flops
+  reset only at the first clock edge; a falling edge of `rst_n` after time 0
+  in the bench, or a guard in the tile's assertion, are the two fixes, and
+  neither has been tried.
 - Flat timing misses paths into the tiles (-42.2 ps into tile 1's weight
   registers, -61.9 ps to tile 7's test registers) that the tile's Liberty
   view does not show, with the tile clock pins 36.4 ps apart at SS.
