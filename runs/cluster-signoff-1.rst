@@ -5,7 +5,10 @@ Cluster: first whole sign-off run of the top
 final database of cluster-route-2.rst (commit 127c2af, GDS streamed after
 the fix in the commit that follows it), with the routed tile's views
 (build/tile/views_final) and the tile's passing run in build/signoff/tile.
-The verdict is not SIGNOFF PASS. The results, check by check:
+The verdict is ``SIGNOFF FAIL cluster (not signed off): 20 passed; failed:
+gatesim, crossings, macros, routing, ir, drc, slack, clocks, electrical,
+record``. The run took about an hour with eight jobs, drc (3,599 s on 154
+of the die's 768 windows) the longest. The results, check by check:
 
 ==============  ========  ===========================================================
  check           result    what failed, and the cause found
@@ -36,6 +39,11 @@ The verdict is not SIGNOFF PASS. The results, check by check:
  rtl             pass
  clocks          fail      clock slew at TT, skew of two port registers
  routing         fail      one router marker at tile 5
+ drc             fail      V6 spacing in the grid's via arrays, M6 bends at tile 5
+ mutants         pass      29 of 30 and 17 of 20, as on RTL in CI
+ levels          pass      the tile's passing run on the same GDS and RTL
+ goals           pass
+ record          error     no row for the cluster in runs/signoff.csv yet
 ==============  ========  ===========================================================
 
 Slack
@@ -135,6 +143,22 @@ Routing
 One marker, as the ECO's router left it: M2 spacing between tile 5's
 obstruction and the wire to its ``wt_data`` pin (``tile_wt_data[370]``) at
 (393.55, 71.63) um.
+
+DRC
+---
+
+::
+
+  rule/V6.S.1-2-3  55837 of 'Min. spacing between V6 : 45nm' at (9.73, 108.00) and 55,834 more
+  rule/M6.AUX.3      392 of 'M6 may not bend' at (392.98, 79.90) and 389 more
+
+The V6 markers lie in the power grid's M6 to M7 via arrays, which the grid
+stage builds with the default cut pitch, so the grid stage needs a wider
+``-cut_pitch`` on that connection and the top a rebuild. The M6 bends lie
+at tile 5's west edge, where supply stacks beside the tile lost their M6
+pads; whether the route stage's or the ECO's clearing leaves them has not
+been traced. 447,403 further markers lie in rules that stock blocks also
+break and are not judged.
 
 Crossings
 ---------

@@ -18,8 +18,8 @@ cluster is **not signed off**. The top is routed to GDS (commit 127c2af and
 the GDS fix after it), with a scripted ECO stage on the routed database,
 and its first whole `signoff` run is recorded in runs/cluster-signoff-1.rst:
 lvs, equivalence, bench, coverage, power, grid, sdc and exceptions pass,
-while slack, clocks, electrical, routing, macros, IR drop and gate-level
-simulation fail.
+while slack, clocks, electrical, routing, drc, macros, IR drop and
+gate-level simulation fail (`SIGNOFF FAIL`, 20 checks passed).
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,7 +30,7 @@ simulation fail.
 | cluster setup at SS, 5% OCV, routed | slack >= 0 | -47.6 ps in capture and shift (TEST.TOP_CHAINS to the spine's clock-gate enables), -11.1 ps at wt_ready in func | runs/cluster-signoff-1.rst (127c2af) |
 | cluster hold at FF, routed | slack >= 0 | -2.9 ps at 56 input-port endpoints (func), -1.2 ps (shift); the flow read +2.1 ps | runs/cluster-signoff-1.rst (127c2af) |
 | cluster router markers | 0 | 1 (M2 spacing at tile 5's west edge) | runs/cluster-route-2.rst (127c2af) |
-| cluster sign-off | SIGNOFF PASS | not passed: slack, clocks, electrical, routing, macros, ir and gatesim fail (crossings passes after a configuration fix); lvs, equiv, bench, coverage, power, grid, sdc and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
+| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed: slack, clocks, electrical, routing, drc, macros, ir and gatesim fail, record has no row yet (crossings passes after a configuration fix); lvs, equiv, bench, coverage, mutants, power, grid, sdc, levels and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
 | flat setup and hold across the hierarchy | slack >= 0 | setup -61.9 ps (capture), -42.2 ps (func); hold -13.4 ps at FF | runs/checks.rst (127c2af) |
 | SLVT share of cells | <= 32% | 13.82% tile, 0.12% top, 12.40% in all (final netlists) | runs/checks.rst (127c2af) |
 | static IR drop per rail at 1.25 x workload power | <= 3% | VDD_C 3.15%, VDD_AO 3.59%, VSS 5.89% over both levels | runs/checks.rst (127c2af) |
@@ -70,7 +70,9 @@ Open, each listed in signoff/pending or below:
   ports, 75 pins over the slew limit, an unbuffered `chan_in[6]`, and one
   router marker at tile 5's west edge. Needing a rebuild of the top: the
   clock slew of 176 ps at TT against 60 ps at a fifth of the top's clock
-  pins (the tree's leaves were sized for the general slew limit), the IR
+  pins (the tree's leaves were sized for the general slew limit), 55,837
+  V6 spacing markers in the grid's M6 to M7 via arrays (the grid stage
+  needs a wider cut pitch there), the IR
   drop (VDD_C 2.16%, VSS 4.28%, VDD_AO 2.87% against the top's 1.6%, from
   too few VDD_AO and VSS bumps over the strip and the west end), and the
   tile abstract that the top was floorplanned with (the placed tile's, whose
