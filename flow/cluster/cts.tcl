@@ -21,6 +21,11 @@ set_dont_use $dont_use_place
 set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
+# The scan links stay don't-touch so that no repair removes them, except
+# during hold repair: it stops (RSZ-3009) when the only load that it would
+# buffer on a chain's last net is a don't-touch link.
+set scan_links [get_cells g_chain*.u_scan_link.u_buffer]
+
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set clock_buffer_master [[ord::get_db] findMaster [kit_cell BUFx12f]]
@@ -385,7 +390,9 @@ write_stage_summary 5_cts_tree [core_clock_lines]
 # left to the tiles' own input registers.
 repair_design
 repair_timing -setup -setup_margin 5 -skip_last_gasp
+unset_dont_touch $scan_links
 repair_timing -hold -hold_margin 5
+set_dont_touch $scan_links
 lift_into_strip
 detailed_placement -max_displacement {60 100}
 optimize_mirroring

@@ -22,6 +22,11 @@ set_dont_use $dont_use_place
 set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
+# The scan links stay don't-touch so that no repair removes them, except
+# during hold repair: it stops (RSZ-3009) when the only load that it would
+# buffer on a chain's last net is a don't-touch link.
+set scan_links [get_cells g_chain*.u_scan_link.u_buffer]
+
 set block [ord::get_db_block]
 
 # timing on the routed wires
@@ -50,7 +55,9 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp
+unset_dont_touch $scan_links
 repair_timing -hold -hold_margin 8
+set_dont_touch $scan_links
 
 # legalize the new cells
 # Every cell that was there before stays where it is, so only new and resized
