@@ -32,9 +32,12 @@ set clock_buffer_master [[ord::get_db] findMaster [kit_cell BUFx12f]]
 
 # Places one clock buffer at x, y (um) on input_net and returns its new
 # output net. The caller moves the loads.
-proc clock_buffer {name x y input_net} {
+proc clock_buffer {name x y input_net {master ""}} {
   global block dbu clock_buffer_master
-  set inst [odb::dbInst_create $block $clock_buffer_master $name]
+  if {$master eq ""} {
+    set master $clock_buffer_master
+  }
+  set inst [odb::dbInst_create $block $master $name]
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   $inst setPlacementStatus PLACED
   set net [odb::dbNet_create $block ${name}_net]
@@ -371,6 +374,61 @@ for {set index 0} {$index < 20} {incr index} {
   set previous $offset
   set offset [lindex [core_clock_figures SS] 6]
   set step [expr {abs($previous - $offset)}]
+}
+
+# port registers
+# A register without a clock gate hangs one level above its gated
+# neighbours, so it is clocked a gate's delay earlier (the run controller's
+# accept_open 55.7 ps before the mean of the port registers at SS, where
+# sign-off allows 5% of the period). Each port register more than port_early
+# ps ahead of that mean gets buffers of its own in front of its clock pin,
+# one per round.
+set port_early 20.0
+set port_buffer_master [[ord::get_db] findMaster [kit_cell BUFx4f]]
+set clk_ports [get_ports {act_* wt_* res_*}]
+for {set round 1} {$round <= 4} {incr round} {
+  sta::find_requireds
+  set port_registers {}
+  foreach path [find_timing_paths -from $clk_ports -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -of_objects [$path pin]]
+  }
+  foreach path [find_timing_paths -to $clk_ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_registers [get_cells -of_objects [get_property $path startpoint]]
+  }
+  set arrivals {}
+  foreach cell [lsort -unique $port_registers] {
+    set ref [get_property $cell ref_name]
+    if {$ref eq "ct_tile" || [string match ICG* $ref]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    set middle [expr {([clock_pin_arrival $pin clk SS max] + [clock_pin_arrival $pin clk SS min]) / 2.0}]
+    dict set arrivals $cell $middle
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set early {}
+  dict for {cell middle} $arrivals {
+    if {$mean - $middle > $port_early} {
+      lappend early $cell
+    }
+  }
+  puts [format "port registers: %d, mean %.1f ps at SS, %d more than %.0f ps early" \
+    [dict size $arrivals] $mean [llength $early] $port_early]
+  if {[llength $early] == 0} {
+    break
+  }
+  foreach cell $early {
+    set inst [sta::sta_to_db_inst $cell]
+    set clock_pin [$inst findITerm CLK]
+    lassign [$inst getLocation] x y
+    set net [clock_buffer clkport_${round}_[$inst getId] [expr {double($x) / $dbu}] [expr {double($y) / $dbu}] \
+      [$clock_pin getNet] $port_buffer_master]
+    $clock_pin disconnect
+    $clock_pin connect $net
+  }
+  detailed_placement -max_displacement {60 100}
+  estimate_parasitics -placement
 }
 
 # Port budgets count from the mean clock arrival at the registers, which only

@@ -49,12 +49,13 @@ foreach inst [$block getInsts] {
 # repair
 # Slew and capacitance come first, with a tenth in reserve, since the
 # sign-off found 75 pins over the slew limit on nets that the last ECO had
-# routed again. Hold is repaired with 8 ps to spare: with 4 ps, this stage
-# read +2.1 ps where the sign-off read -2.9 ps after the new buffers were
-# routed. Setup keeps no margin, since the route stage leaves it met.
+# routed again. Setup repair keeps every buffer, since ripping up a net in
+# incremental routing can stop the router (GRT-0229). Hold is repaired with
+# 8 ps to spare: with 4 ps, this stage read +2.1 ps where the sign-off read
+# -2.9 ps after the new buffers were routed.
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp
+repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 unset_dont_touch $scan_links
 repair_timing -hold -hold_margin 8
 set_dont_touch $scan_links

@@ -91,17 +91,18 @@ report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report
 # A hold buffer that repair puts over a tile is lifted into the strip by
 # legalization, which lengthens its wires, so a second round repairs what the
 # first one's legalization moved.
-# The electrical repair's new nets are routed before timing repair starts,
-# since timing repair unbuffers some of them again, and ripping up a net that
-# the incremental router has not routed yet drove an edge's usage below zero
-# (GRT-0229).
+# Ripping up a net that the incremental router has not routed yet drives an
+# edge's usage below zero (GRT-0229), and timing repair removes buffers that
+# the electrical repair has just added. The electrical repair's nets are
+# therefore routed before timing repair starts, and setup repair keeps every
+# buffer (it stopped there once, removing one from a net of the first route).
 global_route -start_incremental
 repair_design -slew_margin 10 -cap_margin 10
 global_route -end_incremental -allow_congestion
 estimate_parasitics -global_routing
 global_route -start_incremental
 foreach round {1 2} {
-  repair_timing -setup -setup_margin 0 -skip_last_gasp
+  repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
   unset_dont_touch $scan_links
   repair_timing -hold -hold_margin 8
   set_dont_touch $scan_links
