@@ -150,15 +150,15 @@ the tiles stay powered.
 Latency and flow control
 ------------------------
 
-Every pipeline register of the cluster moves at a ``clk`` edge only if the
-stall signal ``advance`` is high in that cycle. With ``res_ready`` held high a
+Every pipeline register of the cluster moves at a ``clk`` edge exactly when
+the stall signal ``advance`` is high in that cycle. With ``res_ready`` held high a
 vector accepted at edge ``k`` raises ``res_valid`` after edge ``k + 20``, and
 the cluster accepts a vector and delivers a result at every edge.
 
 Results are held in a queue of six entries at the east end. ``advance`` is
 computed from the registered queue occupancy and registered twice, once at the
 east end and once in each region that it drives, so the pipeline moves at edge
-``e`` only if the occupancy after edge ``e - 3`` was at most one. The queue
+``e`` exactly when the occupancy after edge ``e - 3`` was at most one. The queue
 therefore never holds more than four results. Results leave in the order in
 which their vectors were accepted. ``res_valid`` and ``res_data`` come
 straight from registers and hold while ``res_ready`` is low. ``res_data`` is
@@ -300,12 +300,16 @@ synchronizer in its own clock domain.
        resets the tiles. Vectors in flight are lost, and ``res_valid`` falls
        at the first ``clk`` edge after ``rst_n`` asserts (a result taken at
        that edge is delivered). Weights already written are kept. A weight
-       beat still on its way to tile ``t`` (accepted fewer than ``2t + 3``
-       edges before ``rst_n`` asserted) is lost. The power controller, ``pwr_req`` and
-       ``CONTROL.POWER_ON`` are not affected. After release, if the state is
-       ON, the ``clk`` domain repeats the 16-cycle tile reset, then opens the
-       clamps and acceptance, so ``act_ready`` rises between 18 and 32 ``clk``
-       cycles after ``rst_n`` rises.
+       beat for tile ``t`` is written once the pipeline has moved at
+       ``2t + 3`` edges after the edge that accepted it. Stalled edges do
+       not count, and the first edge after ``rst_n`` asserts counts if the
+       pipeline moves at it. A beat still short of its count at that edge
+       is lost, and its weight keeps the earlier value. The power
+       controller, ``pwr_req`` and ``CONTROL.POWER_ON`` are not affected.
+       After release, if the state is ON, the ``clk`` domain repeats the
+       16-cycle tile reset, then opens the clamps and acceptance, so
+       ``act_ready`` rises between 18 and 32 ``clk`` cycles after ``rst_n``
+       rises.
    * - ``presetn``
      - Resets the APB interface and the ``TEST`` register. ``apb_pready`` is
        low while it is asserted. Traffic on the ``clk`` ports, the power
@@ -477,4 +481,5 @@ The testbench checks the cluster at its ports against this specification. The
 after ``rst_n`` is not specified, so the 16-cycle tile reset is seen at the
 ports only through that window. The behaviour of the cluster is not specified
 while ``test_se`` is high with ``test_mode`` low, or in test mode while vectors
-are in the pipeline or operands are offered.
+or weight beats are in the pipeline or operands are offered. A weight whose
+beat was still on its way when test mode was entered is unknown afterwards.

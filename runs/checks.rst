@@ -71,6 +71,16 @@ made in the build folder and never committed, and failed as below.
 A missing netlist, an Icarus older than 13 and a time-out also fail the
 four-state checks with exit 1.
 
+The testbench checks every write of ``TEST`` in test mode against the rule of
+the interface specification (Test). It was built twice with ``apb_transfer``
+edited, and the edit was then removed. With ``tclk`` restarted as soon as such
+a write completed, the star and daisy runs failed with ``BENCH FAIL at
+618.000 ns (clk edge 680): tclk rose 3.000 ns after a write of TEST in test
+mode, less than one period``. With ``test_se`` dropped 1 ns before the
+completing ``pclk`` edge, the trst run failed with ``BENCH FAIL at 974.990 ns
+(clk edge 1073): TEST was written in test mode with test_se low``, ahead of
+the test clock controller's own assertion on the launch gap.
+
 On the placed top of commit 792e8d6, with the clamp enable held during
 shift and the tile's final netlist, ``make scan-shift-top`` passes: eight
 chains of 775 and 776 flops, 1,578 shift edges, every chain's bits at

@@ -243,7 +243,8 @@ module ct_cluster_tb;
   bit release_window = 0;
   int release_edges = 0;
 
-  // exact is cleared by any edge that does not advance, and by test mode
+  // age counts the edges that advanced since the beat's own, and exact is
+  // cleared by test mode
   typedef struct {
     logic [6:0] address;
     int age;
@@ -280,10 +281,10 @@ module ct_cluster_tb;
     return occupancy == 0 && expected_results.size() == 0;
   endfunction
 
-  // A beat for tile t accepted fewer than 2t + 3 edges before rst_n is lost,
-  // and its weight goes back to the value before it. Where a stall came
-  // between, the count of edges says nothing, so the weight is unknown.
-  // Beats are undone newest first.
+  // A beat for tile t is written at the 2t + 3rd advancing edge after its
+  // own. The first edge after rst_n asserts still counts if it advances, and
+  // a beat short of its count is lost, so its weight goes back to the value
+  // before it. Beats are undone newest first.
   function automatic void clear_pipeline(bit advance);
     bit [TILE_COUNT-1:0][1:0][DEPTH-1:0] settled = '0;
     for (int i = beats_in_flight.size() - 1; i >= 0; i--) begin
@@ -292,10 +293,10 @@ module ct_cluster_tb;
       int set = beat_set(beat.address);
       int index = beat_index(beat.address);
       if (index < DEPTH && !settled[tile][set][index]) begin
-        if (!beat.exact || !advance) begin
+        if (!beat.exact) begin
           weight_known[tile][set][index] = 0;
           uncertain_weights++;
-        end else if (beat.age + 1 < 2 * tile + 3) begin
+        end else if (beat.age + int'(advance) < 2 * tile + 3) begin
           for (int l = 0; l < LANE_COUNT; l++)
             weight[tile][set][l][index] = beat.previous[8*l +: 8];
           weight_known[tile][set][index] = beat.previous_known;
@@ -445,8 +446,6 @@ module ct_cluster_tb;
             void'(beats_in_flight.pop_front());
         end else begin
           stalled_edges++;
-          foreach (beats_in_flight[i])
-            beats_in_flight[i].exact = 0;
         end
         occupancy = occupancy + int'(write) - int'(res_fire);
         if (occupancy > largest_occupancy)
@@ -492,6 +491,32 @@ module ct_cluster_tb;
     end
     if (pwr_req_hold && pwr_req !== 1'b1)
       fail("pwr_req fell on a reset of one domain alone");
+  end
+
+  // TEST in test mode
+  // The write completes at the pclk edge after this sample, and no tclk edge
+  // may come within one tclk period of it.
+  bit test_written = 0;
+  realtime test_write_ns = 0.0;
+  int test_mode_writes = 0;
+
+  always @(pclk_sample) begin
+    if (test_mode === 1'b1 && apb_psel && apb_penable && apb_pwrite && apb_pready === 1'b1
+        && apb_paddr[11:2] == TEST_ADDRESS[11:2]) begin
+      if (test_se !== 1'b1)
+        fail("TEST was written in test mode with test_se low");
+      test_written = 1;
+      test_write_ns = $realtime + SAMPLE_LEAD;
+      test_mode_writes++;
+    end
+  end
+
+  always @(posedge tclk) begin
+    if (test_written && $realtime - test_write_ns < 2 * TCLK_HALF) begin
+      fail($sformatf("tclk rose %.3f ns after a write of TEST in test mode, less than one period",
+                     $realtime - test_write_ns));
+      test_written = 0;
+    end
   end
 
   always @(posedge pwr_req) begin
@@ -1058,7 +1083,8 @@ module ct_cluster_tb;
     stop_tclk();
     functional_checks = 0;
     foreach (beats_in_flight[i])
-      beats_in_flight[i].exact = 0;
+      if (beats_in_flight[i].age < 2 * beat_tile(beats_in_flight[i].address) + 3)
+        beats_in_flight[i].exact = 0;
     forget_chains();
     @(negedge clk);
     #(CLK_DRIVE);
@@ -1746,6 +1772,83 @@ module ct_cluster_tb;
     wait_drained();
   endtask
 
+  // advancing edges from the next one up to the first stall, with res_ready
+  // held low and no further vector
+  function automatic int edges_before_stall();
+    bit line [LATENCY] = pipe;
+    int count = occupancy;
+    int after [3] = occupancy_after;
+    for (int n = 0; n < 4 * LATENCY; n++) begin
+      if (after[2] > 1)
+        return n;
+      if (line[LATENCY-1])
+        count++;
+      for (int p = LATENCY - 1; p > 0; p--)
+        line[p] = line[p-1];
+      line[0] = 0;
+      after[2] = after[1];
+      after[1] = after[0];
+      after[0] = count;
+    end
+    return -1;
+  endfunction
+
+  // A beat stands in the tile's input register while the pipeline stalls.
+  // rst_n asserts during the stall, which loses the beat, or just ahead of
+  // the edge that resumes, which writes it.
+  task automatic reset_in_stall(int tile, int set, int index, bit resume);
+    logic [63:0] data = random_beat_data();
+    logic [ACT_WIDTH-1:0] vector;
+    int lost_before;
+    int waited = 0;
+
+    data[7:0] = weight[tile][set][0][index] ^ 8'h5A;
+    wait_drained();
+    res_ready = 0;
+    offer_vector(random_vector(), 1'($urandom_range(1)));
+    offer_vector(random_vector(), 1'($urandom_range(1)));
+    while (edges_before_stall() > 2 * tile + 3 && waited < 60) begin
+      next_cycle();
+      waited++;
+    end
+    if (edges_before_stall() != 2 * tile + 3)
+      fail($sformatf("model error: the stall comes %0d edges ahead, not %0d", edges_before_stall(), 2 * tile + 3));
+
+    wt_valid = 1;
+    wt_addr = beat_address(tile, set, index);
+    wt_data = data;
+    next_cycle();
+    if (!wt_fire)
+      fail("the beat ahead of the stall was not taken at once");
+    wt_valid = 0;
+    cycles(2 * tile + 4);
+    if (act_ready !== 1'b0 || beats_in_flight.size() == 0 || beats_in_flight[$].age != 2 * tile + 2)
+      fail("the beat is not held at the tile's input in a stall");
+
+    if (resume) begin
+      res_ready = 1;
+      while (occupancy_after[2] > 1)
+        next_cycle();
+    end
+    lost_before = beats_lost;
+    #(0.3);
+    rst_n = 0;
+    cycles(4);
+    #(0.2);
+    rst_n = 1;
+    if (beats_lost - lost_before != int'(!resume))
+      fail($sformatf("model error: %0d beats lost to rst_n, expected %0d", beats_lost - lost_before, int'(!resume)));
+    if (!weight_known[tile][set][index])
+      fail("model error: the weight behind the held beat is unknown");
+
+    wait_for_acceptance();
+    res_ready = 1;
+    vector = vector_on_known_weights(1'(set));
+    vector[8*(DEPTH*tile + index) +: 8] = 8'h81 | 8'($urandom);
+    offer_vector(vector, 1'(set));
+    wait_drained();
+  endtask
+
   task automatic run_rst();
     cold_reset();
     power_up();
@@ -1763,6 +1866,14 @@ module ct_cluster_tb;
     stop_traffic();
     wait_drained();
     reset_during_beats();
+
+    for (int s = 0; s < 2; s++)
+      for (int k = 0; k < DEPTH; k++)
+        reset_in_stall(0, s, k, 0);
+    for (int t = 1; t < TILE_COUNT; t += 2)
+      reset_in_stall(t, $urandom_range(1), $urandom_range(DEPTH - 1), 0);
+    for (int t = 0; t < TILE_COUNT; t += 3)
+      reset_in_stall(t, $urandom_range(1), $urandom_range(DEPTH - 1), 1);
 
     @(posedge clk);
     #(0.45);
@@ -2246,7 +2357,8 @@ module ct_cluster_tb;
       fail("vector and result counts disagree");
     $display("%0d vectors, %0d results, %0d lost in resets, %0d beats, %0d beats lost in resets, %0d weights left unknown by a reset",
              vectors_accepted, results_delivered, vectors_lost, beats_accepted, beats_lost, uncertain_weights);
-    $display("%0d stalled edges, largest occupancy %0d", stalled_edges, largest_occupancy);
+    $display("%0d stalled edges, largest occupancy %0d, %0d writes of TEST in test mode", stalled_edges,
+             largest_occupancy, test_mode_writes);
     if (errors == 0)
       $display("BENCH PASS");
     else
