@@ -177,6 +177,14 @@ would otherwise buffer one side of a long branch only. Buffers at
 the root delay the side that arrives first until the top's registers and the
 tiles' internal registers have the same mean arrival.
 
+A register without a clock gate hangs one level above its gated neighbours
+and is clocked a gate's delay earlier. Where such a register lies on a port
+path, it would fall outside the window of 5% of the period around the port
+registers' mean arrival that the operand budgets assume (the run controller's
+``accept_open`` came 55.7 ps early). Every port register more than 20 ps
+ahead of that mean at SS therefore gets buffers of its own in front of its
+clock pin, one at a time, until none is.
+
 Power
 -----
 
