@@ -1,5 +1,5 @@
 FLOW_THREADS ?= 6
-SIGNOFF_CORES ?= 4
+SIGNOFF_CORES ?= 7
 export FLOW_THREADS
 
 .PHONY: all ci lock function-tile function-cluster ir-drop signoff handoff clean
