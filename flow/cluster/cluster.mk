@@ -104,10 +104,10 @@ $(CLUSTER_BUILD)/6_groute.odb: $(CLUSTER_BUILD)/stamps/groute
 cluster-groute: $(CLUSTER_BUILD)/6_groute.odb
 
 # detailed routing
-# The router's memory grows in its later passes with the number of workers:
-# on six threads it held 19 GB through pass 5 and reached 44.1 GB in pass 6,
-# on a machine of 47 GB. Four threads leave room.
-CLUSTER_ROUTE_THREADS := 4
+# The router holds about 19 GB through its passes on guide tiles on four
+# threads as on six. Its stubborn-tile passes, which route.tcl leaves out,
+# reached 44 to 49 GB on either.
+CLUSTER_ROUTE_THREADS := 6
 $(eval $(call cluster_stamp,route,$(CLUSTER_BUILD)/6_groute.odb $(CLUSTER_BACKEND) flow/cluster/route.tcl))
 $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/stamps/route
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) FLOW_THREADS=$(CLUSTER_ROUTE_THREADS) \

@@ -62,7 +62,8 @@ foreach net [$block getNets] {
   }
 }
 puts "eco route: $unrouted_before nets to route"
-detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 32 -verbose 1
+# no stubborn-tile passes, for their memory (see the route stage)
+detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 8 -verbose 1
 check_antennas -report_file $report_dir/6_eco_route_antennas.txt
 write_db $build_dir/6_eco_route.odb
 

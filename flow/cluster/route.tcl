@@ -23,12 +23,14 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # detailed route
-# The router's markers stood at 4 from pass 27 to pass 41 of the run on the
-# kept-empty strip row, so the passes stop at 32 and the ECO stage's own
-# routing takes up what is left.
+# The passes stop after the eighth, the last one on guide tiles. The ninth
+# works on stubborn tiles, and in it the router grew from 19 GB to 49 GB in
+# ten minutes on four threads until the kernel stopped it, with 63 markers
+# left after pass 5 (M3 shorts and spacing between signal wires and the rail
+# stacks' pads). The ECO stage's routing takes up what is left.
 detailed_route \
   -output_drc $report_dir/6_route_drc.rpt \
-  -droute_end_iter 32 \
+  -droute_end_iter 8 \
   -drc_report_iter_step 4 \
   -verbose 1
 check_antennas -report_file $report_dir/6_route_antennas.txt
