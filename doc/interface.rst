@@ -483,3 +483,7 @@ ports only through that window. The behaviour of the cluster is not specified
 while ``test_se`` is high with ``test_mode`` low, or in test mode while vectors
 or weight beats are in the pipeline or operands are offered. A weight whose
 beat was still on its way when test mode was entered is unknown afterwards.
+A load of a tile's datapath register outside a valid slice, as at a tile reset
+during a stall, is not seen at the ports, because these registers reach them
+only through valid results and each stage is loaded for a slice before that
+slice reads it.
