@@ -28,6 +28,11 @@ informational.
  cluster-cts-3       cluster    CTS          d3be2ab    +8.4         0           +3.7         n/a     n/a                   23,650 own
  cluster-groute-3a   cluster    g. route     d3be2ab    -12.3        -150.7      +4.7         0       3,897 at pass 2       24,442 own
  cluster-route-3b    cluster    d. route     9ccae23    -31.9 (GR)   -573.1      +0.5 (GR)    0       67 at pass 5, OOM     24,442 own
+ cluster-place-4     cluster    placement    83dd8cc    +13.7        0           +0.2         n/a     n/a                   25,029 own
+ cluster-cts-4       cluster    CTS          80a379e    +5.7         0           +4.3         n/a     n/a                   23,793 own
+ cluster-groute-4    cluster    g. route     80a379e    -10.7        -120.4      -0.2         0       n/a                   25,527 own
+ cluster-route-4     cluster    d. route     866f6db    +4.6         0           -2.5         0       63 after pass 8       25,527 own
+ cluster-route-4b    cluster    d. route     branch     -12.6 (GR)   -42.7       -1.5 (GR)    0       2 at pass 5, OOM      25,493 own
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -42,13 +47,20 @@ final database), cluster-signoff-1.rst (the top's first whole sign-off
 run), cluster-clock-trace.rst (the tile clock pins' spread traced to
 coupling in the strip, and flat against Liberty-view slack at the tile
 boundary), cluster-route-3.rst (the top rebuilt after its first sign-off
-run: bump plan, grid, tile views, clock trees, ready synchronizer).
+run: bump plan, grid, tile views, clock trees, ready synchronizer),
+cluster-route-4.rst (the rebuilt top from synthesis on the reset-copy RTL:
+port registers' clock buffers, the router's memory in its stubborn-tile
+pass, two-column rail stacks).
 
 Row tile-final-2 gives the sign-off figures (setup at SS, hold at FF over all
 modes). The cluster-cts-2 row is from the rebuilt top on the fixed RTL; the
 route rows A to E give global-route figures with global-route parasitics,
 and rows F and eco-1 the flow's figures from extraction (flow SDC, all
 modes together).
+
+Row cluster-route-4b is a copy of the flow with two-column rail stacks,
+built from the grid stage outside the main build folder, whose change joins
+the flow after this record.
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

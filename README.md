@@ -125,12 +125,18 @@ Open, each listed in signoff/pending or below:
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
-- Mutants that survive the bench, each equivalent to the specified
-  behaviour at the cluster's ports: a psum clamp enable stuck at 1 (the
-  queue loads only valid results), the spine clock-gate enable with
-  `test_se` stuck at 0 (no traffic in test mode), the tile's valid-gate
-  enable with `rst_n` stuck at 1 (the tile reset outlasts the stall), and a
-  tile-reset hold count of 12 (still inside the 18 to 32 cycle window).
+- Cluster mutants that survive the bench (29/30 and 17/20), none of them
+  visible at the ports as the interface specification defines them: a
+  psum clamp enable stuck at 1 (13; the queue loads only valid results, and
+  `res_data` is undefined while `res_valid` is low), the spine's stage-8
+  clock-gate enable with `~test_se` stuck at 1 (104; test mode with vectors
+  in flight is unspecified), tile 4's valid-gate enable with `~rst_n` stuck
+  at 1 (107; a datapath load outside a valid slice, stated in the
+  interface's Verification section), and bit 2 of the tile-reset hold
+  count's next value inverted (111; it still counts through 16 values, so
+  the tile reset lasts 16 cycles and the design does not change, which the
+  mutant run's prover left undecided). The tile's mutants are all caught
+  (30/30 and 20/20) since the rst run's case `reset_in_stall`.
 
 ## Use
 
