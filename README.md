@@ -18,9 +18,13 @@ cluster is **not signed off**. Its first whole `signoff` run (commit 127c2af,
 runs/cluster-signoff-1.rst) gave `SIGNOFF FAIL` with 20 checks passed, and
 the cluster figures in the table are from that run unless a row says
 otherwise. The top is being rebuilt from synthesis with the fixes that those
-misses needed (runs/cluster-route-3.rst, commits b902093 to the last one);
-the rebuilt top has been placed, clock-tree built and globally routed, and
-its detailed route, ECO and sign-off run have not finished.
+misses needed (runs/cluster-route-3.rst and runs/cluster-route-4.rst,
+commits b902093 to the last one). The rebuilt top has been routed to 63
+router markers (commit 866f6db), every one of them on M3 against the rail
+stacks' pads, and its ECO, final database and sign-off run have not
+finished. The router's passes on stubborn tiles outgrew the machine's
+memory in both the route and the ECO, and two-column rail stacks brought
+the markers to 2 after pass 5 on a copy of the flow.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -30,7 +34,8 @@ its detailed route, ECO and sign-off run have not finished.
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile-signoff-2.rst, runs/signoff.csv |
 | cluster setup at SS, 5% OCV, routed | slack >= 0 | -47.6 ps in capture and shift (TEST.TOP_CHAINS to the spine's clock-gate enables), -11.1 ps at wt_ready in func | runs/cluster-signoff-1.rst (127c2af) |
 | cluster hold at FF, routed | slack >= 0 | -2.9 ps at 56 input-port endpoints (func), -1.2 ps (shift); the flow read +2.1 ps | runs/cluster-signoff-1.rst (127c2af) |
-| rebuilt top at global route (flow SDC) | slack >= 0, no overflow | setup -31.9 ps, hold +0.5 ps (FF), overflow 0, on the RTL before the reset-copy change of 6e6f331 | runs/cluster-route-3.rst (9ccae23) |
+| rebuilt top at global route (flow SDC) | slack >= 0, no overflow | setup -10.7 ps, hold -0.2 ps (FF), overflow 0 | runs/cluster-route-4.rst (80a379e) |
+| rebuilt top after detailed route (flow SDC, extracted) | slack >= 0, 0 markers | setup +4.6 ps, hold -2.5 ps (FF), 63 markers | runs/cluster-route-4.rst (866f6db) |
 | cluster router markers | 0 | 1 (M2 spacing at tile 5's west edge) | runs/cluster-route-2.rst (127c2af) |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed: slack, clocks, electrical, routing, drc, macros, ir and gatesim fail, record has no row yet (crossings passes after a configuration fix); lvs, equiv, bench, coverage, mutants, power, grid, sdc, levels and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
 | flat setup and hold across the hierarchy | slack >= 0 | setup -61.9 ps (capture), -42.2 ps (func); hold -13.4 ps at FF | runs/checks.rst (127c2af) |
@@ -97,15 +102,15 @@ Open, each listed in signoff/pending or below:
 
 - Cluster sign-off. Every row of signoff/pending from the first run stays
   until the rebuilt top's own sign-off run shows it closed. The rebuilt top
-  has no detailed route yet. A first attempt with double-width clock trunks
-  stalled at 3,897 router markers after pass 2 and was stopped. The second,
-  from the global route of commit 9ccae23, reached 67 markers after pass 5
-  and was then stopped by the kernel at 44.1 GB of router memory in pass 6,
-  with another check's compiler beside it (runs/cluster-route-3.rst). The
-  router's memory grows in its later passes (42.7 GB in run 1 as well), so
-  the next route runs alone and on fewer threads. The next build of the top
-  starts again from synthesis, since the reset-copy change of 6e6f331 came
-  after that global route.
+  (from synthesis on the reset-copy RTL) is routed to 63 markers, all on M3
+  between signal wires and the pads of the rail stacks, which block every
+  vertical M3 track under a VDD_AO or VSS strap. The router's first pass on
+  stubborn tiles grew from 19 GB to 49 GB in ten minutes and was stopped by
+  the kernel, in the route stage and again in the ECO, whatever the thread
+  count, so both stages now stop before such passes
+  (runs/cluster-route-4.rst). With the stacks' cut arrays limited to two
+  columns, a copy of the flow reached 2 markers after pass 5 (grid estimate
+  VDD_AO 0.87% against 0.76%), and that change is the next step of the flow.
 - Gate-level simulation at the cluster: the final netlist of 127c2af stops
   every run on the tile RTL's Booth-digit assertion at the first clock edge,
   because the tile reset copies of the run controller had no reset. They now
@@ -120,8 +125,10 @@ Open, each listed in signoff/pending or below:
   the flat run). The tile clock pins were 36.4 ps apart at SS there, traced
   to coupling in the denser west strip; the rebuild's repeaters shorten the
   spine's wires, and a double-width rule on them stalled the router (above).
-- The top's input registers are still reached later than the mean arrival
-  that the port budgets count from (about 3,000 hold buffers at the tree).
+- Port registers: every register on a `clk` port path now lies within
+  -28.4 to +11.8 ps of their mean arrival at SS at global route (run
+  cluster-groute-4, against 5% of the period), after the tree stage gave the
+  early ones clock buffers of their own. Not yet measured by sign-off.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
