@@ -65,7 +65,8 @@ puts "eco route: $unrouted_before nets to route"
 # No pass on stubborn tiles, for their memory (see the route stage). Here
 # the router started them at pass 7, after 43 markers at passes 5 and 6,
 # and grew from 21 GB to 49 GB in six minutes until the kernel stopped it.
-detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 7 -verbose 1
+# The last pass that the router runs is the one that -droute_end_iter names.
+detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 6 -verbose 1
 check_antennas -report_file $report_dir/6_eco_route_antennas.txt
 write_db $build_dir/6_eco_route.odb
 
