@@ -245,7 +245,13 @@ VDD_AO for the new plan, before the clock tree adds its power
 (runs/cluster-route-3.rst). The whole sign-off run measures it.
 
 Every via array from M6 up has a cut pitch of at least 78 nm, since the
-kit's default arrays put V6 cuts 34 nm apart against the rule's 45 nm.
+kit's default arrays put V6 cuts 34 nm apart against the rule's 45 nm. The
+stacks from the row rails to the M7 straps have two cuts on each level. An
+array across the strap's full width has an M3 pad 0.51 um long at every
+rail, which closes every vertical M3 track under the strap, and the router
+left 63 markers against those pads. The two-cut pad is 0.106 um long, and
+the grid estimate of the placed top moves from 0.76% to 0.87% on VDD_AO and
+stays at 1.02% on VSS (runs/cluster-route-4.rst).
 
 The static drop target is 3% per rail at 1.25 times the sustained workload's
 power. Static drop scales with current, so at the workload's own power the

@@ -171,5 +171,13 @@ them. Its router (twelve threads) went::
            46.8 GB at 50%, then stopped by the kernel at 49.0 GB
 
 So the stubborn-tile passes start when the markers stop falling, not at a
-fixed pass, and the route stage's limit of eight passes did not keep the
-ECO's router out of them. The ECO route now stops after pass 6.
+fixed pass, and the route stage's limit did not keep the ECO's router out of
+them. A second attempt with ``-droute_end_iter 7`` repeated the same passes
+and again entered pass 7 on stubborn tiles (46.6 GB at 50%, stopped by the
+kernel at 49.0 GB): the option names the last pass that runs, not the
+number of passes. The ECO route now ends with pass 6, and the route stage's
+limit of 8 likewise let it run passes 0 to 8.
+
+The copy of the flow with two-cut stacks, started again from its global
+route with pass 5 as its last (``-droute_end_iter 5``), ran beside the third
+ECO attempt.

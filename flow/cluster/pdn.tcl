@@ -40,8 +40,11 @@ add_pdn_stripe -grid top -layer M9 -width 1.6 -spacing 1.0 -pitch 8.0 -offset 1.
 add_pdn_connect -grid top -layers {M1 M2}
 
 # The stacks from the rails to M7 get the deck's V6 spacing as well
-# (55,837 V6 spacing markers with the default array).
-add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078
+# (55,837 V6 spacing markers with the default array). Their arrays keep two
+# cuts, since the M3 pad of a full-width array (0.51 um) closes every
+# vertical M3 track under the strap where it crosses a rail, which left 63
+# router markers against the pads. Two cuts carry a row rail's current.
+add_pdn_connect -grid top -layers {M2 M7} -cut_pitch 0.078 -max_columns 2
 
 # pdngen's default via arrays from M6 up stand closer than the deck's cut
 # spacing allows, so these connections and the tiles' below get a cut pitch.

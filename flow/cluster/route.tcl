@@ -23,14 +23,15 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
 # detailed route
-# The passes stop after the eighth, the last one on guide tiles. The ninth
-# works on stubborn tiles, and in it the router grew from 19 GB to 49 GB in
-# ten minutes on four threads until the kernel stopped it, with 63 markers
-# left after pass 5 (M3 shorts and spacing between signal wires and the rail
-# stacks' pads). The ECO stage's routing takes up what is left.
+# The router's passes on stubborn tiles outgrow the machine: in the first
+# such pass it grew from 19 GB to 49 GB in ten minutes until the kernel
+# stopped it. They start once the markers stop falling (pass 9 with rail
+# stacks of seven cuts, where 63 markers were left). With two-cut stacks the
+# markers fall to 2 by pass 4, so pass 5 is the last (the one that
+# -droute_end_iter names), and the ECO stage's routing takes up what is left.
 detailed_route \
   -output_drc $report_dir/6_route_drc.rpt \
-  -droute_end_iter 8 \
+  -droute_end_iter 5 \
   -drc_report_iter_step 4 \
   -verbose 1
 check_antennas -report_file $report_dir/6_route_antennas.txt
