@@ -110,7 +110,9 @@ Open, each listed in signoff/pending or below:
   count, so both stages now stop before such passes
   (runs/cluster-route-4.rst). With the stacks' cut arrays limited to two
   columns, a copy of the flow reached 2 markers after pass 5 (grid estimate
-  VDD_AO 0.87% against 0.76%), and that change is the next step of the flow.
+  VDD_AO 0.87% against 0.76%), and the flow has that change since e0f2d96.
+  The top with it has not been through its ECO, final database and
+  sign-off run.
 - Gate-level simulation at the cluster: the final netlist of 127c2af stops
   every run on the tile RTL's Booth-digit assertion at the first clock edge,
   because the tile reset copies of the run controller had no reset. They now
