@@ -181,3 +181,49 @@ limit of 8 likewise let it run passes 0 to 8.
 The copy of the flow with two-cut stacks, started again from its global
 route with pass 5 as its last (``-droute_end_iter 5``), ran beside the third
 ECO attempt.
+
+Route with two-cut stacks
+-------------------------
+
+The flow of e0f2d96 (two-cut stacks, pass 5 the last) routed the top in 60
+minutes on six threads, ending alone after the ECO attempt beside it was
+stopped. The passes repeated the copy's first attempt (9,518, 1,541, 1,079,
+28, 2 and 2 markers) and the router held 18.8 to 19.8 GB::
+
+  setup wns SS   11.5 ps
+  hold wns FF    -6.4 ps
+  hold wns SS    -23.5 ps
+  drc markers    2
+  unrouted       0
+  wire length    341042 um
+  tile pins SS   406.7 to 414.0 ps, skew 7.3 ps, neighbours 3.0 ps
+  top regs SS    601.3 to 685.1 ps, mean 610.9 ps, skew 83.8 ps, 6254 registers
+
+These are the flow's figures from extraction with the flow SDC. The hold
+misses are for the ECO's repair, which holds 8 ps. The database
+(build/cluster/6_route.odb) is the start of the ECO, final database and
+whole sign-off run, which were not run in this record.
+
+.. image:: images/cluster_route_4.png
+   :width: 100%
+
+The seven-cut route's ECO stage (488 cells added, 8 resized, 1,042 nets
+routed again) reached 43 markers in its route before the stubborn-tile pass
+stopped it, and a third attempt was stopped by hand to leave the machine to
+the route above, which supersedes it.
+
+==================================  ==================  ==================
+ figure after detailed route          seven-cut stacks    two-cut stacks
+==================================  ==================  ==================
+ markers                              63                  2
+ setup WNS at SS (flow SDC)           +4.6 ps             +11.5 ps
+ hold WNS at FF                       -2.5 ps             -6.4 ps
+ tile clock pins at SS, spread        10.9 ps             7.3 ps
+ top registers at SS, skew            90.3 ps             83.8 ps
+ wire length                          345,714 um          341,042 um
+ router memory, ordinary passes       19.0 GB             19.8 GB
+==================================  ==================  ==================
+
+Not run: the ECO, final database, GDS and sign-off of the rebuilt top, so no
+sign-off figure of it exists; every row of signoff/pending from
+cluster-signoff-1 stays.

@@ -32,7 +32,7 @@ informational.
  cluster-cts-4       cluster    CTS          80a379e    +5.7         0           +4.3         n/a     n/a                   23,793 own
  cluster-groute-4    cluster    g. route     80a379e    -10.7        -120.4      -0.2         0       n/a                   25,527 own
  cluster-route-4     cluster    d. route     866f6db    +4.6         0           -2.5         0       63 after pass 8       25,527 own
- cluster-route-4b    cluster    d. route     e0f2d96    -12.6 (GR)   -42.7       -1.5 (GR)    0       2 at pass 5, OOM      25,493 own
+ cluster-route-4b    cluster    d. route     e0f2d96    +11.5        0           -6.4         0       2 after pass 5        25,493 own
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -58,10 +58,9 @@ route rows A to E give global-route figures with global-route parasitics,
 and rows F and eco-1 the flow's figures from extraction (flow SDC, all
 modes together).
 
-Row cluster-route-4b is a copy of the flow with two-cut rail stacks, built
-from the grid stage outside the main build folder before the change joined
-the flow in e0f2d96 (global-route figures, and the markers of its first
-route attempt).
+Row cluster-route-4b is the top with two-cut rail stacks (e0f2d96), whose
+grid, placement, tree and global route were built on a copy of the flow
+before the change joined it; its figures are the flow's from extraction.
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

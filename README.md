@@ -19,12 +19,12 @@ runs/cluster-signoff-1.rst) gave `SIGNOFF FAIL` with 20 checks passed, and
 the cluster figures in the table are from that run unless a row says
 otherwise. The top is being rebuilt from synthesis with the fixes that those
 misses needed (runs/cluster-route-3.rst and runs/cluster-route-4.rst,
-commits b902093 to the last one). The rebuilt top has been routed to 63
-router markers (commit 866f6db), every one of them on M3 against the rail
-stacks' pads, and its ECO, final database and sign-off run have not
-finished. The router's passes on stubborn tiles outgrew the machine's
-memory in both the route and the ECO, and two-column rail stacks brought
-the markers to 2 after pass 5 on a copy of the flow.
+commits b902093 to the last one). The rebuilt top is routed to 2 router
+markers (commit e0f2d96, with two-cut rail stacks; 63 with the earlier
+stacks, all on M3 against their pads), and its ECO, final database and
+sign-off run have not run. The router's passes on stubborn tiles outgrew
+the machine's memory in both the route and the ECO, so both stages end
+before them.
 
 | target | limit | measured | source |
 |---|---|---|---|
@@ -35,7 +35,7 @@ the markers to 2 after pass 5 on a copy of the flow.
 | cluster setup at SS, 5% OCV, routed | slack >= 0 | -47.6 ps in capture and shift (TEST.TOP_CHAINS to the spine's clock-gate enables), -11.1 ps at wt_ready in func | runs/cluster-signoff-1.rst (127c2af) |
 | cluster hold at FF, routed | slack >= 0 | -2.9 ps at 56 input-port endpoints (func), -1.2 ps (shift); the flow read +2.1 ps | runs/cluster-signoff-1.rst (127c2af) |
 | rebuilt top at global route (flow SDC) | slack >= 0, no overflow | setup -10.7 ps, hold -0.2 ps (FF), overflow 0 | runs/cluster-route-4.rst (80a379e) |
-| rebuilt top after detailed route (flow SDC, extracted) | slack >= 0, 0 markers | setup +4.6 ps, hold -2.5 ps (FF), 63 markers | runs/cluster-route-4.rst (866f6db) |
+| rebuilt top after detailed route (flow SDC, extracted) | slack >= 0, 0 markers | setup +11.5 ps, hold -6.4 ps (FF), 2 markers (63 with seven-cut rail stacks) | runs/cluster-route-4.rst (e0f2d96) |
 | cluster router markers | 0 | 1 (M2 spacing at tile 5's west edge) | runs/cluster-route-2.rst (127c2af) |
 | cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed: slack, clocks, electrical, routing, drc, macros, ir and gatesim fail, record has no row yet (crossings passes after a configuration fix); lvs, equiv, bench, coverage, mutants, power, grid, sdc, levels and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
 | flat setup and hold across the hierarchy | slack >= 0 | setup -61.9 ps (capture), -42.2 ps (func); hold -13.4 ps at FF | runs/checks.rst (127c2af) |
@@ -109,10 +109,10 @@ Open, each listed in signoff/pending or below:
   the kernel, in the route stage and again in the ECO, whatever the thread
   count, so both stages now stop before such passes
   (runs/cluster-route-4.rst). With the stacks' cut arrays limited to two
-  columns, a copy of the flow reached 2 markers after pass 5 (grid estimate
-  VDD_AO 0.87% against 0.76%), and the flow has that change since e0f2d96.
-  The top with it has not been through its ECO, final database and
-  sign-off run.
+  columns (e0f2d96) the route ends at 2 markers after pass 5, setup
+  +11.5 ps and hold -6.4 ps at FF (flow SDC, extracted; grid estimate
+  VDD_AO 0.87% against 0.76%). That routed top has not been through its
+  ECO, final database and sign-off run.
 - Gate-level simulation at the cluster: the final netlist of 127c2af stops
   every run on the tile RTL's Booth-digit assertion at the first clock edge,
   because the tile reset copies of the run controller had no reset. They now
