@@ -2,6 +2,9 @@ FLOW_THREADS ?= 6
 SIGNOFF_CORES ?= 7
 export FLOW_THREADS
 
+# every tool run of the flows writes its wall time and peak memory beside its log
+STAGE_TIME := /usr/bin/time -f "%e %M" -o
+
 .PHONY: all ci lock function-tile function-cluster ir-drop signoff handoff clean
 
 all: tile-place cluster-place
@@ -47,6 +50,7 @@ signoff:
 	$(MAKE) cluster-check
 	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS)
 	$(MAKE) -k scan-shift flat-timing slvt-share ir-drop
+	python3 flow/stage_times.py build/tile/logs build/cluster/logs > build/stage_times.rst
 
 # hand-off views of both levels
 HANDOFF := build/handoff

@@ -31,11 +31,12 @@ $(CLUSTER_BUILD)/stamps/$(1): $(2) cluster-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Run one tool, log it, and show the end of the log when it fails.
+# Run one tool, log it with its wall time and peak memory, and show the end
+# of the log when it fails.
 define cluster_run
 	@mkdir -p $(CLUSTER_LOGS) $(CLUSTER_BUILD)/reports
 	@echo "cluster: $(2)"
-	@$(1) > $(CLUSTER_LOGS)/$(2).log 2>&1 || (tail -n 30 $(CLUSTER_LOGS)/$(2).log; exit 1)
+	@$(STAGE_TIME) $(CLUSTER_LOGS)/$(2).time env $(1) > $(CLUSTER_LOGS)/$(2).log 2>&1 || (tail -n 30 $(CLUSTER_LOGS)/$(2).log; exit 1)
 endef
 
 .PHONY: cluster-always cluster-synth cluster-floorplan cluster-pdn cluster-scan cluster-place cluster-image \
@@ -136,8 +137,8 @@ $(CLUSTER_BUILD)/6_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
 	@echo "cluster: 6_eco_route"
 	@for attempt in 1 2 3; do \
 	  log=$(CLUSTER_LOGS)/6_eco_route.log; \
-	  if CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) FLOW_THREADS=$(CLUSTER_ECO_THREADS) \
-	    openroad -no_init -exit -threads $(CLUSTER_ECO_THREADS) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
+	  if $(STAGE_TIME) $(CLUSTER_LOGS)/6_eco_route.$$attempt.time env CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
+	    FLOW_THREADS=$(CLUSTER_ECO_THREADS) openroad -no_init -exit -threads $(CLUSTER_ECO_THREADS) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
 	  cp $$log $$log.$$attempt; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 	  if [ $$attempt = 3 ] || [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
@@ -192,7 +193,8 @@ cluster-pre-eco: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_TILE_GDS) $(CLUSTER_LYT)
 
 # the whole sign-off of the top
 cluster-signoff: $(CLUSTER_BUILD)/7_final.odb $(CLUSTER_BUILD)/7_final.gds
-	signoff run signoff/cluster.toml -j $(FLOW_THREADS) --record --out build/signoff/cluster
+	@mkdir -p $(CLUSTER_LOGS)
+	$(STAGE_TIME) $(CLUSTER_LOGS)/signoff.time signoff run signoff/cluster.toml -j $(FLOW_THREADS) --record --out build/signoff/cluster
 
 # checks
 cluster-check: $(CLUSTER_BUILD)/4_place.odb

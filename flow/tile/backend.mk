@@ -63,4 +63,5 @@ tile-final-views: $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_VIEWS)/ct_tile_$
 
 # the whole sign-off of the tile
 tile-signoff: $(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.gds
-	signoff run signoff/tile.toml -j $(FLOW_THREADS) --record --out build/signoff/tile
+	@mkdir -p $(TILE_LOGS)
+	$(STAGE_TIME) $(TILE_LOGS)/signoff.time signoff run signoff/tile.toml -j $(FLOW_THREADS) --record --out build/signoff/tile

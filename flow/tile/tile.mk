@@ -21,11 +21,12 @@ $(TILE_BUILD)/stamps/$(1): $(2) tile-always
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 
-# Run one tool, log it, and show the end of the log when it fails.
+# Run one tool, log it with its wall time and peak memory, and show the end
+# of the log when it fails.
 define tile_run
 	@mkdir -p $(TILE_LOGS) $(TILE_BUILD)/reports
 	@echo "tile: $(2)"
-	@$(1) > $(TILE_LOGS)/$(2).log 2>&1 || (tail -n 30 $(TILE_LOGS)/$(2).log; exit 1)
+	@$(STAGE_TIME) $(TILE_LOGS)/$(2).time env $(1) > $(TILE_LOGS)/$(2).log 2>&1 || (tail -n 30 $(TILE_LOGS)/$(2).log; exit 1)
 endef
 
 .PHONY: tile-always tile-synth tile-scan tile-floorplan tile-pdn tile-place tile-views \
