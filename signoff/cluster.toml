@@ -148,10 +148,11 @@ reason = "tclk is stopped while clk runs the core, so the fabric's channel and w
 
 [[crossing]]
 scheme = "static"
-from = ["u_output_queue.g_entry[0].data_q[254]", "u_skew_spine.g_slice[*].g_step[*].slice_q", "u_skew_spine.g_stage[*].g_drop.beat_data_q"]
+from = ["u_output_queue.g_entry[*].data_q", "u_input.vector_data", "u_skew_spine.g_slice[*].g_step[*].slice_q",
+  "u_skew_spine.g_stage[*].g_drop.beat_data_q"]
 to = ["u_channel_fabric.chan_out"]
 modes = ["func", "capture", "tiles_off"]
-reason = "the top's chains end in these registers, and chan_out takes them only while the chains shift on tclk; in these modes tclk is stopped while clk runs the core"
+reason = "the top's chains end in registers of these units (the scan stage orders each chain by placement, so the last register is named in build/cluster/reports/scan_chains.txt), and chan_out takes them only while the chains shift on tclk; in these modes tclk is stopped while clk runs the core"
 
 # ports that idle in a mode
 [[crossing]]
