@@ -168,10 +168,19 @@ module ct_cluster_tb;
 
   function automatic void fail(string message);
     errors++;
-    if (errors <= 20)
-      $display("BENCH FAIL at %t (clk edge %0d): %s", $realtime, clk_edges, message);
-    if (errors == 20) begin
-      $display("BENCH FAIL: stopped after %0d errors", errors);
+    report_error(errors, clk_edges, message);
+  endfunction
+
+  // Functions marked no_inline_task are compiled once instead of at every
+  // call, which keeps the bench's build short. They reach the bench's state
+  // only through their arguments, because Verilator rejects an out-of-line
+  // function that reads a module variable.
+  function automatic void report_error(int count, longint clock_edge, string message);
+    /* verilator no_inline_task */
+    if (count <= 20)
+      $display("BENCH FAIL at %t (clk edge %0d): %s", $realtime, clock_edge, message);
+    if (count == 20) begin
+      $display("BENCH FAIL: stopped after %0d errors", count);
       $finish;
     end
   endfunction
@@ -629,8 +638,13 @@ module ct_cluster_tb;
   endfunction
 
   function automatic void forget_chains();
+    forget_tiles(tile_test);
+  endfunction
+
+  function automatic void forget_tiles(ref tile_test_t tiles [TILE_COUNT]);
+    /* verilator no_inline_task */
     for (int t = 0; t < TILE_COUNT; t++)
-      tile_test[t] = tile_forget(tile_test[t]);
+      tiles[t] = tile_forget(tiles[t]);
   endfunction
 
   function automatic logic tile_window_in(int t);
@@ -653,6 +667,13 @@ module ct_cluster_tb;
     return t == 0 ? 8'hFF : tile_channel_known[t-1];
   endfunction
 
+  // one tile stepped in place
+  function automatic void step_tile(ref tile_test_t tile, input chain_shape_t shape, input logic [7:0] channels,
+                                    input logic mask_load);
+    /* verilator no_inline_task */
+    tile = tile_step(tile, shape, channels, mask_load);
+  endfunction
+
   // one core clock edge of every tile, with a step only where asked
   function automatic void tile_edge(bit step);
     logic [7:0] channel_next [TILE_COUNT];
@@ -669,7 +690,7 @@ module ct_cluster_tb;
       if (calibrating)
         calibration_inputs[t][calibration_shifts[t]] = phase_shifter(tile_test[t].decompressor);
       if (step && window_next[t]) begin
-        tile_test[t] = tile_step(tile_test[t], chain_shape[t], channels, test_mask_load);
+        step_tile(tile_test[t], chain_shape[t], channels, test_mask_load);
         if (calibrating && !test_mask_load) begin
           if (calibration_shifts[t] == CALIBRATION_SHIFTS - 1)
             fail("chain calibration ran out of room");
@@ -1159,6 +1180,14 @@ module ct_cluster_tb;
     return 0;
   endfunction
 
+  // the tile as a burst starts, with the sample that waits in the fabric
+  // register stepped if its window is open
+  function automatic tile_test_t burst_start(tile_test_t tile, chain_shape_t shape, logic window, logic [7:0] channels,
+                                             logic mask_load);
+    /* verilator no_inline_task */
+    return window ? tile_step(tile, shape, channels, mask_load) : tile;
+  endfunction
+
   // Every sample of a star burst is stepped by the group, in order. The
   // last one waits in the fabric register and is stepped at the first edge
   // of the next burst, under that burst's MASK_LOAD (next_load). A mask load
@@ -1167,11 +1196,10 @@ module ct_cluster_tb;
                             logic [CHAIN_COUNT-1:0] load_mask = '0, bit load_exact = 0);
     int reference = reference_tile();
     chain_shape_t shape = chain_shape[reference];
-    tile_test_t predicted = tile_test[reference];
+    tile_test_t predicted = burst_start(tile_test[reference], shape, tile_window_in(reference), fabric_channel,
+                                        test_mask_load);
     if (next_load < 0)
       next_load = int'(test_mask_load);
-    if (tile_window_in(reference))
-      predicted = tile_step(predicted, shape, fabric_channel, test_mask_load);
     for (int i = 0; i < samples; i++) begin
       logic [7:0] channels;
       logic load = i == samples - 1 ? 1'(next_load) : test_mask_load;
@@ -1267,6 +1295,16 @@ module ct_cluster_tb;
     wait_drained();
   endtask
 
+  typedef struct {
+    logic [7:0] group;
+    logic [2:0] observe;
+    logic mask_load;
+    int samples;
+    int next_load;
+    logic [CHAIN_COUNT-1:0] load_mask;
+    bit load_exact;
+  } flush_burst_t;
+
   // Captured data and functional clocks leave the chains unknown. Before a
   // star pattern compares them, the chains of the group and of the observed
   // tile are masked, shifted full of known data, and given their masks back.
@@ -1275,21 +1313,37 @@ module ct_cluster_tb;
     logic [2:0] observe = test_observe;
     logic mask_load = test_mask_load;
     logic [7:0] shift_length = test_shift_length;
-    logic [7:0] flushed = test_group | (8'h01 << test_observe);
+    flush_burst_t bursts [$];
+    if (test_top_chains)
+      return;
+    plan_flush(group, observe, mask_load, reference_tile(), unmatched_chains, tile_test, chain_shape, bursts);
+    if (bursts.size() == 0)
+      return;
+    foreach (bursts[i]) begin
+      write_test_register(bursts[i].group, bursts[i].observe, bursts[i].mask_load, 0, shift_length);
+      star_burst(bursts[i].samples, -1, bursts[i].next_load, bursts[i].load_mask, bursts[i].load_exact);
+    end
+    write_test_register(group, observe, mask_load, 0, shift_length);
+  endtask
+
+  // bursts of a flush, none if the chains are already full and masked
+  function automatic void plan_flush(logic [7:0] group, logic [2:0] observe, logic mask_load, int reference_index,
+                                     logic [CHAIN_COUNT-1:0] unmatched, const ref tile_test_t tiles [TILE_COUNT],
+                                     const ref chain_shape_t shapes [TILE_COUNT], ref flush_burst_t bursts [$]);
+    /* verilator no_inline_task */
+    logic [7:0] flushed = group | (8'h01 << observe);
     logic [7:0] pending;
-    int reference = reference_tile();
     logic [CHAIN_COUNT-1:0] masks [TILE_COUNT];
     int longest = 1;
     bit needed = 0;
-    if (test_top_chains)
-      return;
+    bursts.delete();
     for (int t = 0; t < TILE_COUNT; t++) begin
-      masks[t] = tile_test[t].mask | unmatched_chains;
+      masks[t] = tiles[t].mask | unmatched;
       if (flushed[t]) begin
-        int length = longest_chain(chain_shape[t]);
+        int length = longest_chain(shapes[t]);
         if (length > longest)
           longest = length;
-        if (int'(tile_test[t].filled) < length || masks[t] != tile_test[t].mask)
+        if (int'(tiles[t].filled) < length || masks[t] != tiles[t].mask)
           needed = 1;
       end
     end
@@ -1297,25 +1351,22 @@ module ct_cluster_tb;
       return;
 
     // mask every chain and shift known data in
-    write_test_register(flushed, observe, 1, 0, shift_length);
-    star_burst(17, -1, 0, '1, 1);
-    write_test_register(flushed, observe, 0, 0, shift_length);
-    star_burst(longest, -1, 1);
+    bursts.push_back('{flushed, observe, 1, 17, 0, '1, 1});
+    bursts.push_back('{flushed, observe, 0, longest, 1, '0, 0});
 
     // one load for each mask value, the reference tile's last
     pending = flushed;
     for (int last = 0; last < 2; last++)
       for (int t = 0; t < TILE_COUNT; t++)
-        if (pending[t] && (masks[t] == masks[reference]) == bit'(last)) begin
+        if (pending[t] && (masks[t] == masks[reference_index]) == bit'(last)) begin
           logic [7:0] same = '0;
           for (int u = 0; u < TILE_COUNT; u++)
             same[u] = pending[u] && masks[u] == masks[t];
           pending &= ~same;
-          write_test_register(same, last ? 3'(reference) : observe, 1, 0, shift_length);
-          star_burst(17, -1, last ? int'(mask_load) : 1, masks[t], 1);
+          bursts.push_back('{same, last ? 3'(reference_index) : observe, 1, 17, last ? int'(mask_load) : 1, masks[t],
+                             1});
         end
-    write_test_register(group, observe, mask_load, 0, shift_length);
-  endtask
+  endfunction
 
   // zero lengths fit if every chain input reaches the compactor in its own step
   function automatic bit zero_lengths_fit();
@@ -1331,22 +1382,37 @@ module ct_cluster_tb;
     return checked > 0;
   endfunction
 
+  function automatic int fit_chains(output logic [CHAIN_COUNT-1:0] open [TILE_COUNT]);
+    int unfit [$];
+    int left = fit_shapes(calibration_samples, calibration_chains, calibration_inputs, chain_shape, open, unfit);
+    foreach (unfit[i])
+      fail($sformatf("chain %0d of tile %0d fits no length up to %0d flip-flops", unfit[i] % CHAIN_COUNT,
+                     unfit[i] / CHAIN_COUNT, CHAIN_LIMIT));
+    return left;
+  endfunction
+
   // Candidate 2L + i is a chain of L flip-flops that inverts when i is 1. A
   // chain of length zero is the RTL join, which never inverts.
-  function automatic int fit_chains(output logic [CHAIN_COUNT-1:0] open [TILE_COUNT]);
+  function automatic int fit_shapes(const ref calibration_sample_t samples [$],
+                                    const ref logic [CHAIN_COUNT-1:0] passes [$],
+                                    const ref logic [CHAIN_COUNT-1:0] inputs [TILE_COUNT][CALIBRATION_SHIFTS],
+                                    ref chain_shape_t shapes [TILE_COUNT],
+                                    output logic [CHAIN_COUNT-1:0] open [TILE_COUNT], ref int unfit [$]);
+    /* verilator no_inline_task */
     logic [2*CHAIN_LIMIT+1:0] candidates [TILE_COUNT][CHAIN_COUNT];
     int left = 0;
+    unfit.delete();
     foreach (candidates[t, n])
       candidates[t][n] = ~(2*CHAIN_LIMIT+2)'(2);
-    foreach (calibration_samples[i]) begin
-      calibration_sample_t sample = calibration_samples[i];
+    foreach (samples[i]) begin
+      calibration_sample_t sample = samples[i];
       if (sample.pass >= 0) begin
-        logic [CHAIN_COUNT-1:0] chains = calibration_chains[sample.pass];
+        logic [CHAIN_COUNT-1:0] chains = passes[sample.pass];
         for (int n = 0; n < CHAIN_COUNT; n++)
           if (chains[n])
             for (int length = 0; length <= CHAIN_LIMIT && length <= sample.shifts; length++)
               for (int inverted = 0; inverted < 2; inverted++)
-                if ((calibration_inputs[sample.tile][sample.shifts - length][n] ^ inverted) != sample.response[n % 4])
+                if ((inputs[sample.tile][sample.shifts - length][n] ^ inverted) != sample.response[n % 4])
                   candidates[sample.tile][n][2*length + inverted] = 0;
       end
     end
@@ -1355,15 +1421,15 @@ module ct_cluster_tb;
       for (int n = 0; n < CHAIN_COUNT; n++) begin
         int count = $countones(candidates[t][n]);
         if (count == 0) begin
-          fail($sformatf("chain %0d of tile %0d fits no length up to %0d flip-flops", n, t, CHAIN_LIMIT));
+          unfit.push_back(CHAIN_COUNT * t + n);
         end else if (count > 1) begin
           open[t][n] = 1;
           left++;
         end else begin
           for (int i = 0; i < 2*CHAIN_LIMIT + 2; i++)
             if (candidates[t][n][i]) begin
-              chain_shape[t].length[n] = 6'(i / 2);
-              chain_shape[t].inverted[n] = 1'(i % 2);
+              shapes[t].length[n] = 6'(i / 2);
+              shapes[t].inverted[n] = 1'(i % 2);
             end
         end
       end
@@ -1384,34 +1450,36 @@ module ct_cluster_tb;
       end
   endtask
 
-  function automatic void report_chains();
-    unmatched_chains = '0;
-    flop_chains = '0;
+  function automatic void report_chains(const ref chain_shape_t shapes [TILE_COUNT], input int passes,
+                                        output logic [CHAIN_COUNT-1:0] unmatched, output logic [CHAIN_COUNT-1:0] flops);
+    /* verilator no_inline_task */
+    unmatched = '0;
+    flops = '0;
     for (int t = 0; t < TILE_COUNT; t++)
       for (int n = 0; n < CHAIN_COUNT; n++) begin
-        if (chain_shape[t].length[n] != 0)
-          flop_chains[n] = 1;
-        if (chain_shape[t].length[n] != chain_shape[0].length[n] || chain_shape[t].inverted[n] != chain_shape[0].inverted[n])
-          unmatched_chains[n] = 1;
+        if (shapes[t].length[n] != 0)
+          flops[n] = 1;
+        if (shapes[t].length[n] != shapes[0].length[n] || shapes[t].inverted[n] != shapes[0].inverted[n])
+          unmatched[n] = 1;
       end
-    if (flop_chains == '0) begin
+    if (flops == '0) begin
       $display("chains: every chain of every tile has length zero");
     end else begin
-      $display("chains: calibrated in %0d passes", calibration_chains.size());
+      $display("chains: calibrated in %0d passes", passes);
       for (int t = 0; t < TILE_COUNT; t++) begin
         int shortest = CHAIN_LIMIT;
         int inverting = 0;
         for (int n = 0; n < CHAIN_COUNT; n++) begin
-          if (int'(chain_shape[t].length[n]) < shortest)
-            shortest = int'(chain_shape[t].length[n]);
-          inverting += int'(chain_shape[t].inverted[n]);
+          if (int'(shapes[t].length[n]) < shortest)
+            shortest = int'(shapes[t].length[n]);
+          inverting += int'(shapes[t].inverted[n]);
         end
         $display("chains of tile %0d: %0d to %0d flip-flops, %0d inverting", t, shortest,
-                 longest_chain(chain_shape[t]), inverting);
+                 longest_chain(shapes[t]), inverting);
       end
     end
-    if (unmatched_chains != '0)
-      $display("chains that differ between tiles, masked in every pattern: %h", unmatched_chains);
+    if (unmatched != '0)
+      $display("chains that differ between tiles, masked in every pattern: %h", unmatched);
   endfunction
 
   // Chain lengths and inversions are found at the ports, one chain of each
@@ -1470,7 +1538,7 @@ module ct_cluster_tb;
     calibrating = 0;
     calibration_pass = -1;
     exit_test();
-    report_chains();
+    report_chains(chain_shape, calibration_chains.size(), unmatched_chains, flop_chains);
 
     recover_after_test();
     reset_tile_tests();
@@ -1952,9 +2020,8 @@ module ct_cluster_tb;
     apb_check(CONTROL_ADDRESS, 32'h1);
   endtask
 
-  task automatic run_trst();
-    cold_reset();
-    power_up();
+  // trst_n alone in mid-traffic
+  task automatic trst_in_traffic();
     load_weights();
     start_traffic(80, 40, 70);
     cycles(100);
@@ -1968,10 +2035,10 @@ module ct_cluster_tb;
     check_fail_register(8'h00);
     stop_traffic();
     wait_drained();
+  endtask
 
-    calibrate_chains();
-
-    // a failing pattern, then trst_n in the middle of the next burst
+  // a failing pattern, then trst_n in the middle of the next burst
+  task automatic trst_in_test();
     write_test_register(8'hFF, 3'd2, 0, 0, 8'd0);
     enter_test(0);
     star_burst(40, 6);
@@ -2182,79 +2249,63 @@ module ct_cluster_tb;
     traffic_then_drain(100);
   endtask
 
-  task automatic run_star();
-    cold_reset();
-    power_up();
-    calibrate_chains();
+  typedef struct {
+    logic [7:0] group;
+    logic [2:0] observe;
+    logic mask_load;
+    logic top_chains;
+    int samples;
+    int flip_sample;
+    int captured_samples;
+  } star_pattern_t;
 
-    // no mask yet, so every chain reaches the comparators
-    write_test_register(8'hFF, 3'd2, 0, 0, 8'd0);
+  // a burst, then a capture and a second burst unless captured_samples is zero
+  task automatic star_pattern(star_pattern_t pattern);
+    write_test_register(pattern.group, pattern.observe, pattern.mask_load, pattern.top_chains, 8'd0);
     enter_test(0);
-    star_burst(30);
-    capture();
-    star_burst(20);
+    star_burst(pattern.samples, pattern.flip_sample);
+    if (pattern.captured_samples > 0) begin
+      capture();
+      star_burst(pattern.captured_samples);
+    end
     exit_test();
+  endtask
 
-    write_test_register(8'hFF, 3'd5, 1, 0, 8'd0);
-    enter_test(0);
-    star_burst(20);
-    exit_test();
+  // The patterns run from lists, so that the steps of a pattern are compiled
+  // once for each list.
+  task automatic star_patterns();
+    star_pattern_t clean [] = '{
+      // no mask yet, so every chain reaches the comparators
+      '{8'hFF, 3'd2, 0, 0, 30, -1, 20},
+      '{8'hFF, 3'd5, 1, 0, 20, -1, 0},
+      '{8'hFF, 3'd5, 0, 0, 30, -1, 30},
+      '{8'h5A, 3'd6, 1, 0, 18, -1, 0},
+      '{8'h5A, 3'd1, 0, 0, 30, -1, 25},
+      // a tile outside the group shows its own response and does not step
+      '{8'h5A, 3'd7, 0, 0, 20, -1, 0},
+      '{8'h5A, 3'd0, 0, 0, 12, -1, 0},
+      '{8'h5A, 3'd6, 0, 0, 12, -1, 0}
+    };
+    star_pattern_t after_failure [] = '{
+      // top chains shift and the tiles hold
+      '{8'hFF, 3'd1, 0, 1, 25, -1, 0},
+      '{8'h10, 3'd3, 0, 0, 20, -1, 0}
+    };
 
-    write_test_register(8'hFF, 3'd5, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(30);
-    capture();
-    star_burst(30);
-    exit_test();
-
-    write_test_register(8'h5A, 3'd6, 1, 0, 8'd0);
-    enter_test(0);
-    star_burst(18);
-    exit_test();
-
-    write_test_register(8'h5A, 3'd1, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(30);
-    capture();
-    star_burst(25);
-    exit_test();
-
-    // a tile outside the group shows its own response and does not step
-    write_test_register(8'h5A, 3'd7, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(20);
-    exit_test();
-    write_test_register(8'h5A, 3'd0, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(12);
-    exit_test();
-    write_test_register(8'h5A, 3'd6, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(12);
-    exit_test();
+    foreach (clean[i])
+      star_pattern(clean[i]);
     if (model_fails() != 8'h00)
       fail("model error: a clean pattern failed");
     check_fail_register(8'h00);
 
     // one wrong expected bit for tile 4 alone
-    write_test_register(8'h10, 3'd4, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(40, 9);
-    exit_test();
+    star_pattern('{8'h10, 3'd4, 0, 0, 40, 9, 0});
     if (model_fails() != 8'h10)
       fail("model error: the wrong bit did not fail tile 4 alone");
     check_fail_register(8'h10);
 
-    // top chains shift and the tiles hold
-    write_test_register(8'hFF, 3'd1, 0, 1, 8'd0);
-    enter_test(0);
-    star_burst(25);
-    exit_test();
-
-    write_test_register(8'h10, 3'd3, 0, 0, 8'd0);
-    enter_test(0);
-    star_burst(20);
-    exit_test();
+    foreach (after_failure[i])
+      star_pattern(after_failure[i]);
     check_fail_register(8'h10);
     $display("star: %0d chan_out compares", channel_compares);
     channel_checks = 0;
@@ -2263,11 +2314,7 @@ module ct_cluster_tb;
     check_fail_register(8'h10);
   endtask
 
-  task automatic run_daisy();
-    cold_reset();
-    power_up();
-    calibrate_chains();
-
+  task automatic daisy_patterns();
     // every chain with flip-flops is masked, since a daisy window always follows a capture
     write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
     enter_test(1);
@@ -2321,6 +2368,23 @@ module ct_cluster_tb;
     recover_after_test();
   endtask
 
+  // The test path runs call the chain calibration from one place, so that it
+  // is compiled once. The trst run calibrates after its reset in functional
+  // traffic.
+  task automatic run_test_path(string test);
+    cold_reset();
+    power_up();
+    if (test == "trst")
+      trst_in_traffic();
+    calibrate_chains();
+    if (test == "trst")
+      trst_in_test();
+    else if (test == "star")
+      star_patterns();
+    else
+      daisy_patterns();
+  endtask
+
   // main
   initial begin
     string test = "workload";
@@ -2345,11 +2409,9 @@ module ct_cluster_tb;
       "queue": run_queue();
       "rst": run_rst();
       "presetn": run_presetn();
-      "trst": run_trst();
       "apb": run_apb();
       "power": run_power();
-      "star": run_star();
-      "daisy": run_daisy();
+      "trst", "star", "daisy": run_test_path(test);
       default: fail($sformatf("unknown test %s", test));
     endcase
 
