@@ -95,7 +95,57 @@ foreach tile $tiles {
 if {!$ideal} {
   set ::clock_tree_built 1
 }
-foreach file $sdc_files {
+read_sdc [lindex $sdc_files 0]
+
+# port reference
+# The top's sign-off counts every port budget from the register nearest the
+# mean clock arrival of the top's own registers, since the tiles are blocks
+# there. Flat, the tiles' registers would join that mean and move the
+# reference of every budget by the tile's insertion delay, so the mode file's
+# at_mean_arrival takes the mean over the registers outside the tiles.
+proc at_mean_arrival {clock} {
+  set name [get_name [get_clocks $clock]]
+  if {!$::clock_tree_built} {
+    return [list -clock $name]
+  }
+  set_propagated_clock [all_clocks]
+  set all [::clock_arrival::latencies]
+  if {![dict exists $all $name]} {
+    return [list -clock $name]
+  }
+  set sums {}
+  set counts {}
+  set top_pins {}
+  dict for {pin corners} [dict get $all $name] {
+    if {[string match {g_tile\[*} [get_full_name $pin]]} continue
+    dict set top_pins $pin $corners
+    dict for {corner time} $corners {
+      dict incr counts $corner
+      dict set sums $corner [expr {[dict exists $sums $corner] ? [dict get $sums $corner] + $time : $time}]
+    }
+  }
+  set best ""
+  dict for {pin corners} $top_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {![dict exists $rising $name]} continue
+    set offset 0
+    dict for {corner time} [dict get $rising $name] {
+      set mean [expr {[dict get $sums $corner] / [dict get $counts $corner]}]
+      set offset [expr {max($offset, abs($time - $mean))}]
+    }
+    if {$best eq "" || $offset < $best_offset} {
+      set best $pin
+      set best_offset $offset
+    }
+  }
+  if {$best eq ""} {
+    stop "no upright register of $name outside the tiles to take the port reference from"
+  }
+  puts "flat_timing: $name port reference [get_full_name $best], [format %.1f [expr {$best_offset * 1e12}]] ps from the mean of [dict size $top_pins] registers outside the tiles"
+  return [list -clock $name -reference_pin $best]
+}
+
+foreach file [lrange $sdc_files 1 end] {
   read_sdc $file
 }
 if {!$ideal} {
