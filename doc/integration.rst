@@ -8,12 +8,8 @@ VDD_AO. The behaviour at the ports is defined in the interface
 specification, and the floorplan, power grid and clocking in the
 specification.
 
-The tile in this hand-off is the one that passed its whole sign-off run. The
-top's views are those of commit 127c2af, whose whole sign-off run failed.
-The top is being rebuilt with a new bump plan, a wider V6 cut pitch in its
-grid and a new clock spine, so every figure of the top below comes from that
-earlier build and will change. Figures are cited by the short names of these
-run records:
+Both blocks in this hand-off passed their whole sign-off runs. Figures are
+cited by the short names of these run records:
 
 .. list-table::
    :header-rows: 1
@@ -27,8 +23,12 @@ run records:
      - Tile: second pass, with the new phase shifter and repair margins
      - d458ab5
      - SIGNOFF PASS
+   * - top sign-off 2
+     - Cluster: the rebuilt top through its ECO to sign-off
+     - e826337
+     - SIGNOFF PASS
    * - top sign-off 1
-     - Cluster: first whole sign-off run of the top
+     - Cluster: first whole sign-off run of the top (the first build)
      - 127c2af
      - SIGNOFF FAIL, 10 checks
    * - clock trace
@@ -37,9 +37,10 @@ run records:
      - 127c2af
      - boundary check fails
    * - own checks
-     - Own checks seen to fail, section Final netlists
-     - 127c2af
-     - scan-shift passes
+     - Own checks seen to fail, section Final netlists of the signed-off
+       databases
+     - e826337
+     - flat timing fails
 
 Placement
 ---------
@@ -159,8 +160,8 @@ VDD_C feeds only the tiles and is switched by the package regulator in
 answer to ``pwr_req``. VDD_AO feeds the top and stays on. VSS is shared and
 joined in metal. Both supplies are at the same voltage at every corner
 (0.63 V at SS), and the block holds no level shifter. The currents below
-follow from the sustained workload's power at TT (0.70 V) in top sign-off 1
-(127c2af), 88.5 mW in the tiles and 26.3 mW in the top.
+follow from the sustained workload's power at TT (0.70 V) in top sign-off 2
+(e826337), 88.5 mW in the tiles and 26.8 mW in the top.
 
 ========  ==========  ============  =======  ==========  ================
  rail      workload    1.25 times    bumps    per bump    per bump, 1.25
@@ -173,10 +174,12 @@ follow from the sustained workload's power at TT (0.70 V) in top sign-off 1
 The block's static-drop budget starts at the bumps, so the drop from the
 regulator to the bumps is the chip's own. It is 2.4% at the workload's power
 (3% at 1.25 times), shared as 0.8% inside the tile and 1.6% in the top. The
-tile measures 3.01 mV, 0.43% (tile pass 2, d458ab5). The top, with the
-earlier plan of 24 sites, measured 2.16% on VDD_C, 2.87% on VDD_AO and
-4.28% on VSS (top sign-off 1, 127c2af). The plan of 39 sites above replaces
-it and has not yet been through sign-off.
+tile measures 3.01 mV, 0.43% (tile pass 2, d458ab5). With the plan of 39
+sites above, the top measures 7.47 mV (1.07%) on VDD_C, 10.93 mV (1.56%) on
+VDD_AO and 8.82 mV (1.26%) on VSS (top sign-off 2, e826337), and both
+levels together reach 1.79%, 1.95% and 2.11% at 1.25 times the workload's
+power (own checks, e826337). The earlier plan of 24 sites had measured
+2.16%, 2.87% and 4.28% in the top (top sign-off 1).
 
 Power control
 -------------
@@ -233,30 +236,26 @@ every clock.
 The chip's registers that meet the operand and result ports should see
 their clock at the top's mean arrival, so that the budgets hold as written.
 The block's Liberty view carries the insertion delay in its arcs. The
-figures below are from the final database of 127c2af with its extraction,
-late arrivals with the 5% derate, and means midway between early and late
-(clock trace, 127c2af):
+figures below are from the signed-off final database (commit e826337,
+runs/cluster-signoff-2.rst) with its extraction. The flow's figures give
+early and late arrivals midway, and the sign-off run gives the mean over the
+top's registers:
 
 =====================================  ================  ================
  clk insertion delay (ps)               SS                FF
 =====================================  ================  ================
- pin to the top's registers, mean       589.2             364.1
- pin to the top's registers, late       555.2 to 704.9    340.8 to 442.7
- pin to the tile clock pins, mean       361.8             232.9
- spread over the eight tile pins        36.4              28.4
+ pin to the top's registers, mean       610.6             371.9
+ pin to the top's registers, range      601.9 to 682.2    366.7 to 413.1
+ pin to the tile clock pins             407.1 to 414.6    247.0 to 254.9
+ spread over the eight tile pins        7.5               8.0
  tile pin to the tile's registers       227.2             133.8
- top's registers against the tiles'     0.2               -2.6
+ top's registers against the tiles'     0.7               3.7
 =====================================  ================  ================
 
-In the same build one port register, the ``clk`` reset synchronizer at
-536.7 ps, lay 52.4 ps from the mean, outside the 45.45 ps window (top
-sign-off 1, 127c2af). The rebuilt top gives the ready ports a synchronizer
-of their own beside the pins, and routes the tile spine and the upper
-levels of the strip tree at double width and spacing. For that rule the
-clock trace estimates a spread of 11.1 ps at SS, with the tile pins about
-57 ps earlier. This is an estimate on the routes of 127c2af, not a
-measurement. The insertion delays of ``tclk`` and ``pclk`` were not
-recorded.
+Every register on a ``clk`` port path lies within 44.4 ps of the mean at SS
+(window 45.45 ps, 5% of the period). The sign-off run gives the mean
+insertion of ``tclk`` as 546.5 ps at SS and 329.9 ps at FF in func, and of
+``pclk`` as 67.0 ps and 41.4 ps.
 
 Resets
 ------
@@ -333,7 +332,7 @@ Daisy (``test_daisy`` = 1)
 Top chains (``TEST.TOP_CHAINS`` = 1)
    The top's datapath registers shift in eight chains from ``chan_in[c]``
    to ``chan_out[c]``, and the tiles' windows are closed. The chains hold
-   775 or 776 flip-flops (own checks, 127c2af). The scan flip-flops have
+   775 or 776 flip-flops (own checks, e826337). The scan flip-flops have
    only an inverting output, so a chain of odd length inverts its data.
 
 Mask load (``TEST.MASK_LOAD`` = 1)
@@ -453,62 +452,60 @@ the mode files.
 Tile view against flat timing
 -----------------------------
 
-The top of 127c2af was timed with every tile flat (netlist and SPEF) and
-through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and capture,
-setup at SS and hold at FF, and the slack compared at every tile port
-(clock trace, 127c2af). A difference over 5 ps fails. Every one of the
-960 endpoints from the spine into the tiles and of the 3,584 partial-sum
-endpoints between tiles differs by more than that. The 256 partial sums out
-of tile 7 agree within 3 ps. The traced pins, in ps, with the derates set to
-1.0 in the last column:
+The signed-off top (commit e826337) was timed with every tile flat (netlist
+and SPEF) and through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and
+capture, setup at SS and hold at FF, and the slack compared at every tile
+port (checks/flat_timing/boundary.tcl, own checks). A difference over 5 ps
+fails. Only the 256 partial sums out of tile 7 agree at setup, within
+3.0 ps. The worst pins of each class, in ps:
 
-==============================================  ===============  ========  =========  ============  ===========
- path, at the pin                                check            flat      Liberty    difference    no derate
-==============================================  ===============  ========  =========  ============  ===========
- tile 6 to tile 7 ``chan_in[2]``                 capture, SS      -61.9     +38.8      -100.7        -72.9
- spine drop to tile 1 ``wt_data[20]``            func, SS         -42.2     +41.7      -83.9         -60.9
- fabric (tclk) to tile 1 ``chan_in[2]``          func, SS         -8.1      +231.5     -239.6        -224.9
- tile 3 to tile 4 ``psum_in[179]``               func, SS         +356.0    +386.5     -30.5         -8.6
- tile 0 ``rst_n``                                func, SS         +424.1    +441.0     -16.9         -1.9
- tile 7 ``psum_out[5]`` to output queue          func, SS         +531.9    +534.9     -3.0          -2.9
- tile 7 ``psum_out[48]`` to output queue         func, FF hold    +1.0      +9.4       -8.4          -10.7
- tile 1 to tile 2 ``psum_in[127]``               func, FF hold    +73.2     +89.4      -16.2         -7.0
- ``wt_data[43]`` to ``u_input.beat_data[43]``    func, FF hold    -13.4     -3.0       -10.3
- spine to tile 1 ``wt_we``                       capture, SS      +144.3    +122.0     +22.4
-==============================================  ===============  ========  =========  ============  ===========
+==============================================  ===============  ========  =========  ============  =========
+ path, at the pin                                check            flat      Liberty    difference    edge
+==============================================  ===============  ========  =========  ============  =========
+ fabric (tclk) to tile 1 ``chan_in[2]``          func, SS         -53.8     +217.6     -271.4        270
+ spine to tile 0 ``act_valid``                   func, SS         +114.0    +187.4     -73.5         326
+ spine to tile 1 ``wt_data[12]``                 func, SS         +79.3     +150.3     -71.0         244
+ tile 3 to tile 4 ``psum_in[201]``               func, SS         +379.5    +414.1     -34.6         28
+ tile 7 ``rst_n``                                func, SS         +295.5    +339.0     -43.5         221
+ tile 7 ``psum_out[133]`` to output queue        func, SS         +550.8    +553.8     -3.0          9
+ tile 3 to tile 4 ``psum_in[127]``               func, FF hold    +66.3     +82.7      -16.3         9
+ tile 7 ``psum_out[186]`` to output queue        func, FF hold    +15.5     +23.9      -8.4          5
+ spine to tile 1 ``wt_we``                       capture, SS      +159.2    +145.5     +13.7         146
+==============================================  ===============  ========  =========  ============  =========
 
-Six causes account for the differences:
+The causes, traced on the first build (clock trace, 127c2af), still hold:
 
 #. ``tile_views.sdc`` has no derates, and the top's cell derate does not
    reach a block's setup and hold values. Every input check through the
-   view lacks the 5% on the tile's clock insertion and input path, 15 to
-   28 ps at SS and about 10 ps at FF. The clock-to-output arcs are derated
-   by the top, so tile 7's outputs agree within 3 ps.
+   view lacks the 5% on the tile's clock insertion and input path, about
+   30 ps at SS and 10 to 16 ps at FF between tiles. The clock-to-output arcs
+   are derated by the top, so tile 7's outputs agree within 3 ps at setup.
 #. The view's setup and hold values are scalars taken with an ideal edge at
-   the pin, while the top drives some tile inputs with slow edges (335 ps at
-   tile 1's ``wt_data[20]``, 406 ps at tile 7's ``chan_in[2]``).
+   the pin, while the top drives some tile inputs with slow edges (the last
+   column, up to 608 ps at tile 0's ``chan_in[5]``). Sign-off does not judge
+   a block's input edges.
 #. A bound with ``-ignore_clock_latency`` into a tile (the crossings between
    ``clk``, ``tclk`` and ``pclk``) loses the tile's clock insertion in the
-   flat view only, and through the view the top gains about 230 ps. Here
-   the flat figure holds, and tile 1's ``chan_in[2]`` misses its 909 ps
-   bound by 8.1 ps.
+   flat view only, so through the view the top gains about 230 ps. The flat
+   figure holds: tile 1's ``chan_in[2]`` misses its 909 ps bound by
+   53.8 ps, and the project's flat timing check fails on it.
 #. Each view has one clock-to-output table, the late one, which also serves
-   early paths, so hold out of tile 7 and between tiles reads 7 to 11 ps
+   early paths, so hold out of tile 7 and between tiles reads 8 to 16 ps
    better through the view at FF.
 #. With the tiles flat, ``at_mean_arrival`` takes its reference register
-   from the tiles too (352.6 ps at FF against 363.9 ps over the top's own).
-   Every port path moves by the difference, 10.3 ps at FF hold and 23.0 ps
-   at SS setup. The port budgets are therefore judged through the view, as
-   in sign-off, where the same hold path reads -2.9 ps.
+   from the tiles too (587.3 ps at SS against 610.3 ps over the top's own),
+   and every port path moves by the difference (22.3 ps here). The flat
+   timing check therefore takes the reference over the top's registers, as
+   sign-off does, and then reads sign-off's port slacks.
 #. In capture the view covers ``test_mode`` free, while the flat session
-   holds it at 1, so ``wt_we`` reads about 22 ps worse through the view.
+   holds it at 1, so ``wt_we`` reads about 14 ps worse through the view.
    This errs on the safe side.
 
-The view is therefore optimistic at tile inputs, by up to about 100 ps at SS
-where the top drives a slow edge, and at hold by 7 to 11 ps at FF. Paths
-across the tile boundary are signed off flat, and the crossings into the
-tiles must meet their bounds there. The cluster's ports meet the top's own
-registers, so these differences stay inside the block. The views of this
-hand-off are still written without derates. The cluster's own view has not been
-compared with flat timing, nor has the TT corner or the shift modes of the
-tile's view.
+The view is therefore optimistic at tile inputs, by about 70 ps at SS where
+the top drives a slow edge, by about 30 ps between tiles for want of the
+derate, and at hold by 8 to 16 ps at FF. Paths across the tile boundary are
+judged flat by the project's check, and the crossings into the tiles must
+meet their bounds there, which three paths do not yet do. The cluster's ports meet the top's own registers, so these
+differences stay inside the block. The views of this hand-off are still
+written without derates. The cluster's own view has not been compared with
+flat timing, nor has the TT corner or the shift modes of the tile's view.

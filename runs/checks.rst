@@ -168,3 +168,36 @@ tile's Liberty view does not show: ``g_tile[1].u_tile/wt_data_q[20]``
 lose setup on paths from the top. Hold misses at FF lie at the top's input
 registers (``u_input.beat_data`` and ``vector_data``, from ports with a
 minimum input delay of 0) and at spine scan inputs in shift.
+
+Final netlists of the signed-off databases
+------------------------------------------
+
+On the final netlists of commit e826337 (the top after its ECO and final
+stage, runs/cluster-signoff-2.rst) and the tile's final netlist:
+
+- ``make xstate-netlist``: pass, 1,599 clk edges and 7 reads, no unknown.
+- ``make clamp-sim``: pass, 336 clamp outputs at 6,639 clk edges, every
+  clamp seen unknown at its input on 6,033 edges, 128 results over two
+  power-ups with 19,080 tile registers set unknown at each.
+- ``make scan-shift``: pass, tile alone, daisy through 8 tiles (a flip in
+  tile 5 chain 25 sets exactly FAIL bit 5), and the top's 8 chains of 775 to
+  776 flops.
+- ``make slvt-share``: pass, 13.82% in the tile, 0.39% in the top's own
+  25,837 cells, 12.36% over the cluster's 237,877 (limit 32%).
+- ``make ir-drop``: pass, VDD_C 1.79%, VDD_AO 1.95%, VSS 2.11% at 1.25
+  times the workload power over both levels (limit 3%), from the sign-off
+  drops of the top on the ECO's database (7.47, 10.93 and 8.82 mV) and of
+  the tile. The top's VDD_C map comes from the project's own grid analysis
+  and matches the sign-off's tile voltages to 0.000 mV; the other maps come
+  from the sign-off run.
+- ``make flat-timing``: fail on setup at SS (func and capture -53.8 ps,
+  shift_star -4.7 ps); every hold check passes. The paths and their causes
+  are in runs/cluster-signoff-2.rst.
+
+The flat run now takes the port reference, the register that
+``at_mean_arrival`` names, over the registers outside the tiles, as the
+top's sign-off does with the tiles as blocks. With the reference over every
+register of the flat netlist, the same netlists read hold -14.6 ps at SS
+and -9.3 ps at FF at the top's input registers, and the check failed there;
+with the top's reference it reads +10.2 and +7.6 ps, the sign-off's own
+figures.

@@ -33,6 +33,9 @@ informational.
  cluster-groute-4    cluster    g. route     80a379e    -10.7        -120.4      -0.2         0       n/a                   25,527 own
  cluster-route-4     cluster    d. route     866f6db    +4.6         0           -2.5         0       63 after pass 8       25,527 own
  cluster-route-4b    cluster    d. route     e0f2d96    +11.5        0           -6.4         0       2 after pass 5        25,493 own
+ cluster-eco-4       cluster    ECO route    8ddc15f    -2.4         -12.5       +7.6         0       0 after pass 6        25,837 own
+ cluster-signoff-2   cluster    sign-off     8ddc15f    +0.8         0           +7.6         0       60 M6.AUX.3           25,837 own, FAIL
+ cluster-signoff-3   cluster    sign-off     e826337    +0.8         0           +7.6         0       0                     25,837 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -50,13 +53,19 @@ boundary), cluster-route-3.rst (the top rebuilt after its first sign-off
 run: bump plan, grid, tile views, clock trees, ready synchronizer),
 cluster-route-4.rst (the rebuilt top from synthesis on the reset-copy RTL:
 port registers' clock buffers, the router's memory in its stubborn-tile
-pass, two-column rail stacks).
+pass, two-column rail stacks), cluster-signoff-2.rst (the rebuilt top's
+ECO, its final stage's slew and rail-stack fixes, and its whole sign-off
+runs to SIGNOFF PASS).
 
 Row tile-final-2 gives the sign-off figures (setup at SS, hold at FF over all
 modes). The cluster-cts-2 row is from the rebuilt top on the fixed RTL; the
 route rows A to E give global-route figures with global-route parasitics,
 and rows F and eco-1 the flow's figures from extraction (flow SDC, all
 modes together).
+
+Row cluster-eco-4 gives the flow's figures from extraction (flow SDC); rows
+cluster-signoff-2 and 3 give sign-off's, over all modes, on the same routed
+database before and after the final stage's fixes.
 
 Row cluster-route-4b is the top with two-cut rail stacks (e0f2d96), whose
 grid, placement, tree and global route were built on a copy of the flow

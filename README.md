@@ -10,45 +10,41 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after routing and its ECO stage, commit 127c2af](runs/images/cluster_final_1.png)
+![cluster after its ECO and final stage, commit e826337](runs/images/cluster_final_2.png)
 
-The figures below come from the runs recorded in runs/. The tile is signed
-off: its whole `signoff` run on commit 2bd6f8e gives SIGNOFF PASS. The
-cluster is **not signed off**. Its first whole `signoff` run (commit 127c2af,
-runs/cluster-signoff-1.rst) gave `SIGNOFF FAIL` with 20 checks passed, and
-the cluster figures in the table are from that run unless a row says
-otherwise. The top is being rebuilt from synthesis with the fixes that those
-misses needed (runs/cluster-route-3.rst and runs/cluster-route-4.rst,
-commits b902093 to the last one). The rebuilt top is routed to 2 router
-markers (commit e0f2d96, with two-cut rail stacks; 63 with the earlier
-stacks, all on M3 against their pads), and its ECO, final database and
-sign-off run have not run. The router's passes on stubborn tiles outgrew
-the machine's memory in both the route and the ECO, so both stages end
-before them.
+Both levels give `SIGNOFF PASS` in their whole `signoff` runs on commit
+82487f7 (runs/cluster-signoff-2.rst), on final databases built by the
+committed flow (the top's final stage at commit e826337, unchanged since).
+The design is **not signed off as a whole** yet: the project's own flat
+timing check misses setup on three paths into tile 1 and between tiles 6
+and 7, and the final databases were built stage by stage over several
+sessions, not by one `make signoff` from a clean checkout (Status, and
+signoff/pending). The figures below come from those runs and from the
+project's own checks on the same final netlists.
 
 | target | limit | measured | source |
 |---|---|---|---|
-| placed cells, both levels | about 196,000 | 202,329 at placement (8 x 23,126 + 17,321) | tile-signoff-2, cluster place on 792e8d6 |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,877 routed (8 x 26,505 + 25,837) | runs/index.rst, tile-place-2 and cluster-place-4 |
 | tile setup at SS, 5% OCV, routed | slack >= 0 | +2.53 ps, all modes | runs/tile-signoff-2.rst |
 | tile hold at SS and FF, routed | slack >= 0 | +9.61 ps (FF) | runs/tile-signoff-2.rst |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks | runs/tile-signoff-2.rst, runs/signoff.csv |
-| cluster setup at SS, 5% OCV, routed | slack >= 0 | -47.6 ps in capture and shift (TEST.TOP_CHAINS to the spine's clock-gate enables), -11.1 ps at wt_ready in func | runs/cluster-signoff-1.rst (127c2af) |
-| cluster hold at FF, routed | slack >= 0 | -2.9 ps at 56 input-port endpoints (func), -1.2 ps (shift); the flow read +2.1 ps | runs/cluster-signoff-1.rst (127c2af) |
-| rebuilt top at global route (flow SDC) | slack >= 0, no overflow | setup -10.7 ps, hold -0.2 ps (FF), overflow 0 | runs/cluster-route-4.rst (80a379e) |
-| rebuilt top after detailed route (flow SDC, extracted) | slack >= 0, 0 markers | setup +11.5 ps, hold -6.4 ps (FF), 2 markers (63 with seven-cut rail stacks) | runs/cluster-route-4.rst (e0f2d96) |
-| cluster router markers | 0 | 1 (M2 spacing at tile 5's west edge) | runs/cluster-route-2.rst (127c2af) |
-| cluster sign-off | SIGNOFF PASS | SIGNOFF FAIL, 20 passed: slack, clocks, electrical, routing, drc, macros, ir and gatesim fail, record has no row yet (crossings passes after a configuration fix); lvs, equiv, bench, coverage, mutants, power, grid, sdc, levels and the rest pass | runs/cluster-signoff-1.rst (127c2af) |
-| flat setup and hold across the hierarchy | slack >= 0 | setup -61.9 ps (capture), -42.2 ps (func); hold -13.4 ps at FF | runs/checks.rst (127c2af) |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.12% top, 12.40% in all (final netlists) | runs/checks.rst (127c2af) |
-| static IR drop per rail at 1.25 x workload power | <= 3% | VDD_C 3.15%, VDD_AO 3.59%, VSS 5.89% over both levels (127c2af); the rebuilt grid reads VDD_C 1.07%, VDD_AO 0.70%, VSS 1.01% in the top at workload power on the placed top (estimate, without the clock tree's power) | runs/checks.rst (127c2af), runs/cluster-route-3.rst |
+| tile sign-off | SIGNOFF PASS | PASS, 27 checks | runs/cluster-signoff-2.rst, runs/signoff.csv |
+| cluster setup at SS, 5% OCV, routed | slack >= 0 | +0.8 ps, all modes (func: `act_valid` to the input unit's clock-gate copies) | runs/cluster-signoff-2.rst |
+| cluster hold at SS and FF, routed | slack >= 0 | +10.2 ps (SS), +7.6 ps (FF), all modes | runs/cluster-signoff-2.rst |
+| cluster router markers and DRC | 0 | 0 and 0 (stock-block rules aside) | runs/cluster-signoff-2.rst |
+| cluster sign-off | SIGNOFF PASS | PASS, 29 checks | runs/cluster-signoff-2.rst, runs/signoff.csv |
+| flat setup and hold across the hierarchy | slack >= 0 | setup -53.8 ps (func, capture), -4.7 ps (shift_star), -14.5 ps (capture, tiles 6 to 7) at SS; hold +10.2 ps (SS), +7.6 ps (FF) | runs/cluster-signoff-2.rst (e826337) |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.39% top, 12.36% in all | runs/cluster-signoff-2.rst (e826337) |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.95%, VSS 2.11% | make ir-drop, runs/cluster-signoff-2.rst |
+| top's share of the drop at workload power | <= 1.6% | 1.56% | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass on the final netlists of both levels (127c2af) | runs/checks.rst |
-| four-state reset check | no unknown control output | pass on the final netlists of both levels (127c2af) | runs/checks.rst |
-| scan shift through every chain | every chain, star and daisy | pass on the final netlists: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | runs/checks.rst (127c2af) |
-| testbench on RTL and netlists | BENCH PASS | pass, 12 runs on RTL; gatesim 24 of 24 on the tile (6b6e16b); 0 of 24 at the cluster, stopped at 0 ns by a tile assertion | signoff, runs/cluster-signoff-1.rst |
-| coverage | 90% lines and branches | 98.9% and 98.4% (cluster), 100% (tile) | signoff --only coverage |
-| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster, 6b6e16b), 30/30 and 18/20 (tile) | signoff --only mutants |
+| clamp simulation | no unknown past a clamp | pass on the final netlists of both levels | runs/cluster-signoff-2.rst (e826337) |
+| four-state reset check | no unknown control output | pass on the final netlists of both levels | runs/cluster-signoff-2.rst (e826337) |
+| scan shift through every chain | every chain, star and daisy | pass on the final netlists: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | runs/cluster-signoff-2.rst (e826337) |
+| testbench on RTL and netlists | BENCH PASS | 12 runs on RTL; gatesim 24 of 24 on the synthesized and final netlists at both levels | cluster and tile sign-off |
+| coverage | 90% lines and branches | 98.95% and 98.41% (cluster), 100% (tile) | cluster and tile sign-off |
+| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
+| top clock at SS | port skew <= 45.45 ps, clock slew <= 60 ps at TT | port skew 44.4 ps, clock slew 37.3 ps, mean insertion 610.6 ps | cluster sign-off (clocks) |
 
 ## Status
 
@@ -67,70 +63,48 @@ gate-level run of the cluster stopped there on the tile's Booth-digit
 assertion.
 
 Closed: specification and interface (doc/), design review with its fixes
-and the review of the rebuild (A1 to A7), RTL of both levels at full size
+and the review of the rebuild (A1 to A8), RTL of both levels at full size
 (`DEPTH` 6), reference model and testbench, UPF, constraints by mode at both
-levels, the tile from RTL to GDS with its routed views and SIGNOFF PASS, the
-top's scan insertion (6,205 flops in eight chains of 775 to 776), the
-project's own checks on bad inputs (runs/checks.rst), the own VDD_C map of
-the top's grid (make ir-drop), and the integration notes.
-
-In the rebuild of the top (runs/cluster-route-3.rst), each against a miss of
-the first sign-off run:
-
-- The top is floorplanned, placed and routed with the routed tile's views
-  (build/tile/views_final), the ones that are handed off (macros:lef).
-- Bump plan of 13 x 3 sites centred on the outline (13 VDD_C, 7 VDD_AO in
-  the north row, 19 VSS) in place of 12 x 2 with none at the ends (ir), and
-  a 78 nm cut pitch on the rail stacks' V6 arrays, checked on the grid
-  stage's via definitions at 46 nm of spacing against the rule's 45 nm (drc
-  V6.S.1-2-3).
-- Clock-gate copies stay at their registers (clock slew at TT, estimated at
-  36 ps at the tree stage against 176 ps after routing in run 1), and both
-  clock trees place equal repeaters on every branch of a level (top register
-  skew 113 to 89 ps at the tree stage; hold buffers at the tree 4,480 to
-  3,004).
-- `TEST.TOP_CHAINS` is bounded by one `tclk` period under a new rule on
-  `TEST` writes (interface specification, Test), in place of the one-clk
-  bound that it missed by 47.6 ps.
-- Every `chan_in` port gets its buffer after the chains are stitched
-  (electrical: port_buffers). The ECO stage repairs slew with 10% in hand
-  and hold with 8 ps (electrical: slew; hold at the input ports).
-- Supply pads at the tiles' top edges are cleared before detailed routing
-  (the M6 bends and the marker at tile 5).
+levels, both levels from RTL to GDS with SIGNOFF PASS, the top's scan
+insertion (6,205 flops in eight chains of 775 to 776), and the project's own
+checks other than flat timing, each seen to fail on a bad input
+(runs/checks.rst). The rebuild of the top (runs/cluster-route-3.rst,
+cluster-route-4.rst, cluster-signoff-2.rst) closed every miss of its first
+sign-off run: the bump plan and grid (IR drop), the two-cut rail stacks (V6
+spacing and the router's M3 markers), the routed tile's views at every stage
+(macros), the clock-gate copies at their registers and equal repeaters on
+every branch (clock slew, port skew), the port registers' own clock buffers,
+the `TEST.TOP_CHAINS` rule (capture and shift setup), the ready
+synchronizer, the `chan_in` port buffers, the ECO's slew and hold repair,
+the final stage's SLVT swap of drivers near the slew limit, and the removal
+of rail stacks that the route stage had cut beside tile 6 (M6 bends).
 
 Open, each listed in signoff/pending or below:
 
-- Cluster sign-off. Every row of signoff/pending from the first run stays
-  until the rebuilt top's own sign-off run shows it closed. The rebuilt top
-  (from synthesis on the reset-copy RTL) is routed to 63 markers, all on M3
-  between signal wires and the pads of the rail stacks, which block every
-  vertical M3 track under a VDD_AO or VSS strap. The router's first pass on
-  stubborn tiles grew from 19 GB to 49 GB in ten minutes and was stopped by
-  the kernel, in the route stage and again in the ECO, whatever the thread
-  count, so both stages now stop before such passes
-  (runs/cluster-route-4.rst). With the stacks' cut arrays limited to two
-  columns (e0f2d96) the route ends at 2 markers after pass 5, setup
-  +11.5 ps and hold -6.4 ps at FF (flow SDC, extracted; grid estimate
-  VDD_AO 0.87% against 0.76%). That routed top has not been through its
-  ECO, final database and sign-off run.
-- Gate-level simulation at the cluster: the final netlist of 127c2af stops
-  every run on the tile RTL's Booth-digit assertion at the first clock edge,
-  because the tile reset copies of the run controller had no reset. They now
-  clear with the `clk` reset (the second RTL change after the freeze,
-  below), and the synthesized netlist passes its 12 runs from all four
-  starts. The rebuilt top's final netlist has not been simulated.
-- Flat timing: the tile's Liberty view and flat timing differ by more than
-  5 ps at 87 boundary endpoints of commit 127c2af, for six causes traced in
-  runs/cluster-clock-trace.rst (no derates and an ideal input edge in the
-  view, crossing bounds that ignore clock latency, one clock-to-output table
-  for early and late, and the port reference taken over tile registers in
-  the flat run). The tile clock pins were 36.4 ps apart at SS there, traced
-  to coupling in the denser west strip; the rebuild's repeaters shorten the
-  spine's wires, and a double-width rule on them stalled the router (above).
-- Port registers: every register on a `clk` port path now lies within
-  -28.4 to +11.8 ps of their mean arrival at SS at global route (run
-  cluster-groute-4, against 5% of the period), after the tree stage gave the
-  early ones clock buffers of their own. Not yet measured by sign-off.
+- Flat timing (signoff/pending, flat_timing). Two paths run through one
+  AO22x1 that drives tile 1's `chan_in[2]` pin with a 260 ps edge: the
+  channel register (`tclk`) to the tile's relay register under the one-clk
+  crossing bound (-53.8 ps in func and capture) and the APB group register
+  to the tile's decompressor under the `pclk` bound (-4.7 ps in
+  shift_star). Both bounds ignore clock latency, which the tile's Liberty
+  view folds into its setup arcs, so only flat timing sees the tile's
+  internal delay behind the pin. The third, -14.5 ps in capture between the
+  relay registers of tiles 6 and 7, is timed inside the view without OCV
+  derates. Every hold check passes flat.
+- Tile input edges. Sign-off does not judge a block's input pins. With the
+  slew limit on the design, the flow's final report lists tile inputs over
+  320 ps, up to 608 ps at tile 0's `chan_in[5]`, all of them test and weight
+  inputs that run across the strip. Buffering them needs the ECO stage with
+  the limit on the design and its route again.
+- Flow timing against sign-off: the flow times one superset SDC, not the
+  sign-off's modes. On the signed-off top its last figures predict
+  sign-off's within 3.2 ps (setup -2.4 against +0.8 ps on the same path,
+  hold +7.6 ps in both).
+- `make signoff` from a clean checkout in one go, with its stage times and
+  peak memory (each stage now writes them beside its log, and the run ends
+  with their table), has not been run; the signed-off databases were built
+  by the committed flow stage by stage over several sessions, and the ECO
+  route's retries (DRT-1231 on two untouched pins) are scripted.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
@@ -144,8 +118,7 @@ Open, each listed in signoff/pending or below:
   interface's Verification section), and bit 2 of the tile-reset hold
   count's next value inverted (111; it still counts through 16 values, so
   the tile reset lasts 16 cycles and the design does not change, which the
-  mutant run's prover left undecided). The tile's mutants are all caught
-  (30/30 and 20/20) since the rst run's case `reset_in_stall`.
+  mutant run's prover left undecided).
 
 ## Use
 
