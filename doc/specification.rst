@@ -242,7 +242,8 @@ well under 1 mV. The strap widths of the earlier plan are kept, and the bump
 count was raised instead. The grid analysis of the placed top with the
 earlier run's instance power reads 1.07% on VDD_C, 1.01% on VSS and 0.70% on
 VDD_AO for the new plan, before the clock tree adds its power
-(runs/cluster-route-3.rst). The whole sign-off run measures it.
+(runs/cluster-route-3.rst). The sign-off of the routed top measures 1.07% on
+VDD_C, 1.26% on VSS and 1.56% on VDD_AO (runs/cluster-signoff-2.rst).
 
 Every via array from M6 up has a cut pitch of at least 78 nm, since the
 kit's default arrays put V6 cuts 34 nm apart against the rule's 45 nm. The
@@ -251,7 +252,11 @@ array across the strap's full width has an M3 pad 0.51 um long at every
 rail, which closes every vertical M3 track under the strap, and the router
 left 63 markers against those pads. The two-cut pad is 0.106 um long, and
 the grid estimate of the placed top moves from 0.76% to 0.87% on VDD_AO and
-stays at 1.02% on VSS (runs/cluster-route-4.rst).
+stays at 1.02% on VSS (runs/cluster-route-4.rst). Pads and vias below M6
+are cleared within 0.3 um of a tile edge before detailed routing, so that
+the tile's edge pins keep their tracks. A stack whose lower part is cleared
+no longer reaches the rows, and the final stage removes what is left of it
+down from M7 (163 stacks beside tile 6).
 
 The static drop target is 3% per rail at 1.25 times the sustained workload's
 power. Static drop scales with current, so at the workload's own power the

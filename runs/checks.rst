@@ -186,10 +186,10 @@ stage, runs/cluster-signoff-2.rst) and the tile's final netlist:
   25,837 cells, 12.36% over the cluster's 237,877 (limit 32%).
 - ``make ir-drop``: pass, VDD_C 1.79%, VDD_AO 1.95%, VSS 2.11% at 1.25
   times the workload power over both levels (limit 3%), from the sign-off
-  drops of the top on the ECO's database (7.47, 10.93 and 8.82 mV) and of
+  drops of the top (run cluster-signoff-5: 7.47, 10.94 and 8.82 mV) and of
   the tile. The top's VDD_C map comes from the project's own grid analysis
   and matches the sign-off's tile voltages to 0.000 mV; the other maps come
-  from the sign-off run.
+  from the sign-off runs (images/ir_cluster_*_2.png, images/ir_tile_*_2.png).
 - ``make flat-timing``: fail on setup at SS (func and capture -53.8 ps,
   shift_star -4.7 ps); every hold check passes. The paths and their causes
   are in runs/cluster-signoff-2.rst.

@@ -3,7 +3,9 @@ Cluster: the rebuilt top through its ECO to sign-off
 
 The rebuilt top of cluster-route-4.rst (two-cut rail stacks, commit
 e0f2d96, 2 router markers) went through its ECO stage, its final database
-and three whole sign-off runs. The last two give ``SIGNOFF PASS cluster``.
+and four whole sign-off runs (rows cluster-signoff-2 to 5 of the run table).
+Runs 3 and 5 give ``SIGNOFF PASS cluster``, and run 5, on commit 82487f7, is
+the one that the README cites.
 
 ECO stage
 ---------
@@ -36,8 +38,8 @@ port. Sign-off times the same path at +0.8 ps in func, and its hold at FF
 equals the flow's +7.6 ps, so the flow's last figures now predict sign-off's
 within 3.2 ps, the flow reading low.
 
-First whole run
----------------
+Run 2
+-----
 
 ``make cluster-signoff`` on that database (final stage of commit 8ddc15f)
 gave ``SIGNOFF FAIL cluster (not signed off): 19 passed``. Every row of
@@ -82,18 +84,23 @@ Causes and fixes:
   6e6f331), which the tile's design file lists. ``make tile-signoff`` on the
   current commit gave ``SIGNOFF PASS tile: 27 passed``.
 
-Second and third whole runs
----------------------------
+Later whole runs
+----------------
 
-The second run, on the final database of commit e826337, gave
+Run 3, on the final database of commit e826337, gave
 ``SIGNOFF PASS cluster: 29 passed``. The testbench file was replaced in the
 working tree while it ran (the faster-building bench of commit d0ae807),
 so its bench, gatesim and mutant checks did not all build the same bench.
 Both levels were therefore run again on commit 82487f7, whose final
-database is the same; see the third run below.
+databases are the same. The tile gave ``SIGNOFF PASS tile: 27 passed`` in
+686 s. Run 4 of the top was stopped: it ran beside the tile's, whose
+folder was empty when the top's power check read it, so the tiles counted
+with no power (the tool said so in a note, "the power of ct_tile is only
+what Liberty and power.macro_mw state", and passed power and ir on that
+estimate). Run 5, alone after the tile's, gives the figures below.
 
 ==========================  ======================  ======================
- figure                      first run (8ddc15f)     second run (e826337)
+ figure                      run 2 (8ddc15f)         run 5 (82487f7)
 ==========================  ======================  ======================
  verdict                     FAIL, 19 passed         PASS, 29 passed
  setup WNS, all modes, SS    +0.8 ps                 +0.8 ps
@@ -109,8 +116,20 @@ database is the same; see the third run below.
  SLVT cells in the top       34                      101
 ==========================  ======================  ======================
 
-The run takes about 70 minutes with six jobs; drc and mutants end last
-(signoff 4,150 s, 12.5 GB at its peak). The top's clock reaches its
+Run 5 took 41 minutes with six jobs, drc the longest at 2,328 s (run 3,
+with other runs beside it, took 69 minutes). The stages of this record that
+ran after each stage began to write its time and memory
+(``python3 flow/stage_times.py build/tile/logs build/cluster/logs``)::
+
+  level    stage          wall (min)  peak (GB)
+  tile     signoff        11.5        4.8
+  cluster  7_final        2.0         3.3
+  cluster  7_final_image  0.1         0.7
+  cluster  7_gds          0.4         1.2
+  cluster  signoff        40.5        12.8
+
+The ECO's route took 23 minutes for each stopped attempt and 33 for the
+last, at 18 to 20 GB. The top's clock reaches its
 registers at 610.6 ps at SS (mean), and the eight tile clock pins lie within
 7.5 ps of each other.
 
@@ -124,8 +143,23 @@ On the final netlists of commit e826337 and the tile's final netlist:
 four-state reset check, clamp simulation, scan shift (tile, daisy, top),
 SLVT share (13.82% in the tile, 0.39% in the top, 12.36% over the cluster)
 and IR drop over both levels (VDD_C 1.79%, VDD_AO 1.95%, VSS 2.11% at 1.25
-times the workload power, limit 3%, from the first run's drops) pass. Flat
-timing fails on setup:
+times the workload power, limit 3%, from the drops of run 5 and of the
+tile's run on 82487f7) pass. The maps of the top's rails at the workload's
+power follow, VDD_C from the project's own grid analysis (it matches
+sign-off's voltages at the eight tiles to 0.000 mV), VDD_AO and VSS from the
+sign-off run. The tile's maps are images/ir_tile_VDD_C_2.png and
+images/ir_tile_VSS_2.png.
+
+.. image:: images/ir_cluster_VDD_C_2.png
+   :width: 100%
+
+.. image:: images/ir_cluster_VDD_AO_2.png
+   :width: 100%
+
+.. image:: images/ir_cluster_VSS_2.png
+   :width: 100%
+
+Flat timing fails on setup:
 
 =============  ===================  =======================
  mode           setup WNS SS (ps)    hold WNS SS / FF (ps)

@@ -36,6 +36,8 @@ informational.
  cluster-eco-4       cluster    ECO route    8ddc15f    -2.4         -12.5       +7.6         0       0 after pass 6        25,837 own
  cluster-signoff-2   cluster    sign-off     8ddc15f    +0.8         0           +7.6         0       60 M6.AUX.3           25,837 own, FAIL
  cluster-signoff-3   cluster    sign-off     e826337    +0.8         0           +7.6         0       0                     25,837 own, PASS
+ cluster-signoff-4   cluster    sign-off     82487f7    stopped      n/a         n/a          n/a     n/a                   tiles at 0 W
+ cluster-signoff-5   cluster    sign-off     82487f7    +0.8         0           +7.6         0       0                     25,837 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -64,8 +66,9 @@ and rows F and eco-1 the flow's figures from extraction (flow SDC, all
 modes together).
 
 Row cluster-eco-4 gives the flow's figures from extraction (flow SDC); rows
-cluster-signoff-2 and 3 give sign-off's, over all modes, on the same routed
-database before and after the final stage's fixes.
+cluster-signoff-2 to 5 give sign-off's, over all modes, on the same routed
+database before and after the final stage's fixes (run 3 mixed two builds of
+the bench, run 4 was stopped, see cluster-signoff-2.rst).
 
 Row cluster-route-4b is the top with two-cut rail stacks (e0f2d96), whose
 grid, placement, tree and global route were built on a copy of the flow

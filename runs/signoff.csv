@@ -10,7 +10,7 @@ cluster,exceptions,50
 cluster,hold_slack_ns,0.007592
 cluster,max_delays_ns,18.509
 cluster,period_ns,0.909
-cluster,power_mw,115.242
+cluster,power_mw,115.244
 cluster,setup_slack_ns,0.000846
 cluster,synth_cells,14971
 cluster,timed_endpoints,102306

@@ -105,6 +105,10 @@ Open, each listed in signoff/pending or below:
   with their table), has not been run; the signed-off databases were built
   by the committed flow stage by stage over several sessions, and the ECO
   route's retries (DRT-1231 on two untouched pins) are scripted.
+- The testbench's `stop_traffic` lowers `act_valid` and `wt_valid` when its
+  patience runs out, without a failure, so an operand still offered then is
+  dropped silently; a hang at that point is left to the later result
+  checks.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
@@ -128,7 +132,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit c69dd7d ran it in 10.6 minutes, with a sign-off run of the top beside it |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
 | `make signoff` | both levels to GDS with the ECO stages, `signoff run --record` on each, the top's floorplan check, and the project's own checks on the final netlists (hours; outside CI) |
