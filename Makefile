@@ -44,13 +44,18 @@ ir-drop:
 # every level from the committed files to GDS, the sign-off of each level,
 # and the project's own checks on the final netlists
 FINAL_NETLISTS := CLUSTER_NETLIST=build/cluster/7_final.v TILE_NETLIST=build/tile/7_final.v
+# A failing step does not stop the later ones, so that one run reports every
+# miss and the stage times; the target fails if any step failed.
 signoff:
-	$(MAKE) tile-signoff
-	$(MAKE) cluster-signoff
-	$(MAKE) cluster-check
-	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS)
-	$(MAKE) -k scan-shift flat-timing slvt-share ir-drop
-	python3 flow/stage_times.py build/tile/logs build/cluster/logs > build/stage_times.rst
+	status=0; \
+	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) cluster-signoff || status=1; \
+	$(MAKE) cluster-check || status=1; \
+	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) -k scan-shift flat-timing slvt-share ir-drop || status=1; \
+	python3 flow/stage_times.py build/tile/logs build/cluster/logs > build/stage_times.rst || status=1; \
+	cat build/stage_times.rst; \
+	exit $$status
 
 # hand-off views of both levels
 HANDOFF := build/handoff
