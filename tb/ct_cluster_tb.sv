@@ -1013,11 +1013,22 @@ module ct_cluster_tb;
     traffic_on = 1;
   endtask
 
-  task automatic stop_traffic(int patience = 200);
+  // An operand still offered when patience runs out is withdrawn, which is an
+  // error unless the caller expects the ports to be closed (tiles off).
+  task automatic stop_traffic(int patience = 200, bit ports_closed = 0);
     traffic_new = 0;
     next_cycle();
     for (int i = 0; i < patience && (act_valid || wt_valid); i++)
       next_cycle();
+    if (ports_closed) begin
+      if (act_ready === 1'b1 || wt_ready === 1'b1)
+        fail("traffic stopped on closed ports, but ready is high");
+    end else begin
+      if (act_valid && !act_fire)
+        fail($sformatf("traffic stopped after %0d cycles with a vector still offered", patience + 1));
+      if (wt_valid && !wt_fire)
+        fail($sformatf("traffic stopped after %0d cycles with a weight beat still offered", patience + 1));
+    end
     traffic_on = 0;
     act_valid = 0;
     wt_valid = 0;
@@ -1647,6 +1658,8 @@ module ct_cluster_tb;
     if (beat_in_stall) begin
       for (int i = 0; i < 100 && !wt_fire; i++)
         next_cycle();
+      if (!wt_fire)
+        fail("the beat offered in the stall was never accepted");
       wt_valid = 0;
     end
     offer_vector(vector, set);
@@ -2154,7 +2167,7 @@ module ct_cluster_tb;
     cycles(150);
     write_control(0);
     wait_for_state(STATE_OFF);
-    stop_traffic(0);
+    stop_traffic(.patience(0), .ports_closed(1));
     apb_check(STATUS_ADDRESS, 32'h0, STATUS_FIELDS);
     if (expected_results.size() != 0)
       fail("results were lost in the power-down");
