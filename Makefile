@@ -49,6 +49,7 @@ FINAL_NETLISTS := CLUSTER_NETLIST=build/cluster/7_final.v TILE_NETLIST=build/til
 signoff:
 	status=0; \
 	$(MAKE) tile-signoff || status=1; \
+	$(MAKE) -j 5 cluster-modes || status=1; \
 	$(MAKE) cluster-signoff || status=1; \
 	$(MAKE) cluster-check || status=1; \
 	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS) || status=1; \

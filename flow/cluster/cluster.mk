@@ -116,41 +116,60 @@ $(CLUSTER_BUILD)/6_route.odb: $(CLUSTER_BUILD)/stamps/route
 	@cat $(CLUSTER_BUILD)/reports/6_route_summary.txt
 cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 
-# ECO on the routed database: timing repair on extracted wires, then the
-# touched nets routed again. A router stop on a pin without an access point
-# (DRT-1231) names the pin, whose net the next attempt clears and routes
-# afresh.
+# ECO on the routed database in two rounds: timing repair on extracted wires,
+# then the touched nets routed again. The second round repairs the first
+# round's result with its own extraction, since the wires that the first
+# round adds have no parasitics in its session. A router stop on a pin
+# without an access point (DRT-1231) names the pin, whose net the next
+# attempt clears and routes afresh.
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
-$(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef $(CLUSTER_BACKEND) \
-  flow/cluster/eco.tcl))
-$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/stamps/eco
-	@rm -f $(CLUSTER_BUILD)/reports/6_eco_clear.txt
-	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl,6_eco)
-	@cat $(CLUSTER_BUILD)/reports/6_eco_summary.txt
+$(CLUSTER_BUILD)/6_eco_route.spef: $(CLUSTER_BUILD)/6_eco_route.odb
 
-# The ECO's router has a few hundred nets to route and needs about half the
-# memory of the route stage's, so it runs on twice the threads.
-CLUSTER_ECO_THREADS := 12
-$(eval $(call cluster_stamp,eco_route,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
-$(CLUSTER_BUILD)/6_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
+define cluster_eco
+	@rm -f $(CLUSTER_BUILD)/reports/$(2)_clear.txt
+	$(call cluster_run,CLUSTER_ECO_ROUND=$(1) CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/eco.tcl,$(2))
+	@cat $(CLUSTER_BUILD)/reports/$(2)_summary.txt
+endef
+
+# The ECO's router has a few hundred nets to route. On 12 threads it took
+# 21 GB, as much as the route stage, so it runs on 6 and leaves room for a
+# second build's router on the same machine.
+CLUSTER_ECO_THREADS := 6
+define cluster_eco_route
 	@mkdir -p $(CLUSTER_LOGS)
-	@echo "cluster: 6_eco_route"
+	@echo "cluster: $(2)_route"
 	@for attempt in 1 2 3; do \
-	  log=$(CLUSTER_LOGS)/6_eco_route.log; \
-	  if $(STAGE_TIME) $(CLUSTER_LOGS)/6_eco_route.$$attempt.time env CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
+	  log=$(CLUSTER_LOGS)/$(2)_route.log; \
+	  if $(STAGE_TIME) $(CLUSTER_LOGS)/$(2)_route.$$attempt.time env CLUSTER_ECO_ROUND=$(1) CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
 	    FLOW_THREADS=$(CLUSTER_ECO_THREADS) openroad -no_init -exit -threads $(CLUSTER_ECO_THREADS) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
 	  cp $$log $$log.$$attempt; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
 	  if [ $$attempt = 3 ] || [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
-	  echo "$$pins" >> $(CLUSTER_BUILD)/reports/6_eco_clear.txt; \
-	  echo "cluster: 6_eco_route again, with the net of $$pins cleared"; \
+	  echo "$$pins" >> $(CLUSTER_BUILD)/reports/$(2)_clear.txt; \
+	  echo "cluster: $(2)_route again, with the net of $$pins cleared"; \
 	done
-	@cat $(CLUSTER_BUILD)/reports/6_eco_route_summary.txt
-cluster-eco: $(CLUSTER_BUILD)/6_eco_route.odb
+	@cat $(CLUSTER_BUILD)/reports/$(2)_route_summary.txt
+endef
+
+CLUSTER_ECO_INPUTS := build/tile/reports/7_final_summary.txt $(CLUSTER_BACKEND) flow/cluster/eco.tcl
+$(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef $(CLUSTER_ECO_INPUTS)))
+$(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/stamps/eco
+	$(call cluster_eco,1,6_eco)
+$(eval $(call cluster_stamp,eco_route,$(CLUSTER_BUILD)/6_eco.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
+$(CLUSTER_BUILD)/6_eco_route.odb: $(CLUSTER_BUILD)/stamps/eco_route
+	$(call cluster_eco_route,1,6_eco)
+
+$(eval $(call cluster_stamp,eco2,$(CLUSTER_BUILD)/6_eco_route.odb $(CLUSTER_BUILD)/6_eco_route.spef $(CLUSTER_ECO_INPUTS)))
+$(CLUSTER_BUILD)/6_eco2.odb: $(CLUSTER_BUILD)/stamps/eco2
+	$(call cluster_eco,2,6_eco2)
+$(eval $(call cluster_stamp,eco2_route,$(CLUSTER_BUILD)/6_eco2.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
+$(CLUSTER_BUILD)/6_eco2_route.odb: $(CLUSTER_BUILD)/stamps/eco2_route
+	$(call cluster_eco_route,2,6_eco2)
+cluster-eco: $(CLUSTER_BUILD)/6_eco2_route.odb
 
 # fill, final database, DEF, netlist and parasitics
 CLUSTER_SPEF := $(foreach corner,SS TT FF,$(CLUSTER_BUILD)/7_final_$(corner).spef)
-$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_eco_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
+$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_eco2_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
 $(CLUSTER_BUILD)/7_final.odb: $(CLUSTER_BUILD)/stamps/final
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl,7_final)
 	@cat $(CLUSTER_BUILD)/reports/7_final_summary.txt
@@ -170,7 +189,7 @@ $(CLUSTER_LYT): $(CLUSTER_KIT)/KLayout/asap7.lyt
 	@mkdir -p $(@D)
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(CLUSTER_LEFS),<lef-files>$(lef)</lef-files>)|' $< > $@.new
 	@mv $@.new $@
-$(CLUSTER_BUILD)/7_final.gds: $(CLUSTER_BUILD)/7_final.def $(CLUSTER_TILE_GDS) $(CLUSTER_LYT)
+$(CLUSTER_BUILD)/7_final.gds: $(CLUSTER_BUILD)/7_final.odb $(CLUSTER_BUILD)/7_final.def $(CLUSTER_TILE_GDS) $(CLUSTER_LYT)
 	$(call cluster_run,klayout -zz -rd design_name=ct_cluster -rd in_def=$(CLUSTER_BUILD)/7_final.def \
 	  -rd in_files="$(CLUSTER_CELL_GDS) $(CLUSTER_TILE_GDS)" -rd seal_file= -rd out_file=$(CLUSTER_BUILD)/7_final.partial.gds \
 	  -rd tech_file=$(CLUSTER_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,7_gds)
@@ -178,6 +197,17 @@ $(CLUSTER_BUILD)/7_final.gds: $(CLUSTER_BUILD)/7_final.def $(CLUSTER_TILE_GDS) $
 	@grep -E "ERROR|All LEF cells" $(CLUSTER_LOGS)/7_gds.log
 cluster-gds: $(CLUSTER_BUILD)/7_final.gds
 cluster-final: $(CLUSTER_BUILD)/7_final.gds $(CLUSTER_BUILD)/reports/7_final.png
+
+# the final database in each sign-off mode at each corner, one session each
+CLUSTER_MODES := func capture shift_star shift_daisy tiles_off
+CLUSTER_MODE_REPORTS := $(foreach mode,$(CLUSTER_MODES),$(foreach corner,SS FF,$(CLUSTER_BUILD)/reports/modes/$(mode).$(corner).txt))
+$(CLUSTER_BUILD)/reports/modes/%.txt: $(CLUSTER_BUILD)/7_final.odb flow/cluster/modes.tcl constraints/cluster_clocks.sdc \
+  $(foreach mode,$(CLUSTER_MODES),constraints/cluster_$(mode).sdc)
+	@mkdir -p $(@D)
+	$(call cluster_run,CLUSTER_MODE=$(basename $*) CLUSTER_CORNER=$(subst .,,$(suffix $*)) CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
+	  FLOW_THREADS=1 openroad -no_init -exit -threads 1 flow/cluster/modes.tcl,7_modes_$*)
+cluster-modes: $(CLUSTER_MODE_REPORTS)
+	@cat $(CLUSTER_MODE_REPORTS) | tee $(CLUSTER_BUILD)/reports/7_final_modes.txt
 
 # The route stage's database, finished and signed off in a folder of its
 # own while the ECO runs, shows what the ECO has to repair.

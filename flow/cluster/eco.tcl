@@ -6,7 +6,17 @@ source flow/cluster/summary.tcl
 set build_dir build/cluster
 set report_dir $build_dir/reports
 
-read_db $build_dir/6_route.odb
+# The first round repairs the route stage's database. The second repairs the
+# first round's routed result with its own extraction, because the wires
+# that the first round adds have no parasitics in its session.
+set round 1
+if {[info exists ::env(CLUSTER_ECO_ROUND)]} {
+  set round $::env(CLUSTER_ECO_ROUND)
+}
+set source [expr {$round == 1 ? "6_route" : "6_eco_route"}]
+set stem [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
+
+read_db $build_dir/$source.odb
 read_kit_liberty {SS FF}
 foreach corner {SS FF} {
   read_liberty -corner $corner [tile_liberty $corner]
@@ -20,6 +30,26 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_dont_use $dont_use_place
 
 set tile_cells [get_cells -filter "ref_name == ct_tile" *]
+
+# crossings into the tiles
+# A crossing bound ignores clock latency, but the view's setup value at a
+# tile pin already takes off the tile's own insertion delay, so through the
+# view such a path gains up to that delay over flat timing. Here the bounds
+# from tclk and pclk into the tiles' test and control pins are shortened by
+# the latest insertion to a tile register at SS.
+set channel [open build/tile/reports/7_final_summary.txt]
+if {![regexp {latency SS\s+[0-9.]+ to ([0-9.]+) ps} [read $channel] -> tile_insertion]} {
+  utl::error FLW 802 "no SS latency in the tile's final summary"
+}
+close $channel
+set tile_test_pins {}
+foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
+  if {[regexp {^(chan_in|chan_win_in|test_)} [get_property $pin lib_pin_name]]} {
+    lappend tile_test_pins $pin
+  }
+}
+set_max_delay [expr {909 - $tile_insertion}] -ignore_clock_latency -from [get_clocks {tclk pclk}] -to $tile_test_pins
+puts "eco: crossing bound into [llength $tile_test_pins] tile pins [expr {909 - $tile_insertion}] ps"
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
 # The scan links stay don't-touch so that no repair removes them, except
@@ -34,12 +64,12 @@ set block [ord::get_db_block]
 # drops the router's patches from the database, and the next session's
 # router then finds thousands of broken nets.
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_route.spef
+  read_spef -corner $corner $build_dir/$source.spef
 }
 report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
-  > $report_dir/6_eco_start_hold_ff.txt
-report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report_dir/6_eco_start_setup_ss.txt
-write_stage_summary 6_eco_start
+  > $report_dir/${stem}_start_hold_ff.txt
+report_checks -path_delay max -scenes SS -group_path_count 5 -digits 1 > $report_dir/${stem}_start_setup_ss.txt
+write_stage_summary ${stem}_start
 
 set before {}
 foreach inst [$block getInsts] {
@@ -54,6 +84,43 @@ foreach inst [$block getInsts] {
 # 8 ps to spare: with 4 ps, this stage read +2.1 ps where the sign-off read
 # -2.9 ps after the new buffers were routed.
 global_route -start_incremental
+
+# drivers of the tiles' test and control pins
+# The tile's view takes its setup and hold values with an ideal edge at the
+# pin, while the tile was signed off with BUFx4 driving each input. Flat
+# timing found edges of 200 to 600 ps at these pins, over which the tile's
+# input hold buffers took more than 100 ps. Each such pin with an edge over
+# 60 ps at SS gets a buffer of its own beside it, outside the tile, of the
+# top's usual Vt. Its input wire is routed again and has no parasitics in
+# this session, so the second round repairs what that wire costs.
+set edge_limit 60
+set dbu [$block getDbUnitsPerMicron]
+set pin_report [open $report_dir/${stem}_tile_pins.txt w]
+set pin_buffers 0
+foreach tile [get_cells -filter "ref_name == ct_tile" *] {
+  set box [[sta::sta_to_db_inst $tile] getBBox]
+  foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
+    if {![regexp {^(chan_in|chan_win_in|test_|rst_n|advance)} [get_property $pin lib_pin_name]]} continue
+    set slew [get_property $pin slew_max]
+    if {$slew <= $edge_limit} continue
+    set driver [lindex [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"] 0]
+    if {$driver eq "" || [get_property [get_cells -of_objects $driver] ref_name] eq "ct_tile"} continue
+    lassign [[sta::sta_to_db_pin $pin] getAvgXY] found x y
+    if {$x <= [$box xMin]} {
+      set location [list [expr {([$box xMin] - $dbu) / double($dbu)}] [expr {$y / double($dbu)}]]
+    } else {
+      set location [list [expr {$x / double($dbu)}] [expr {([$box yMax] + $dbu) / double($dbu)}]]
+    }
+    # names are given, since insert_buffer crashes (signal 11) deriving its own here
+    insert_buffer -buffer_cell BUFx6f_ASAP7_75t_L -load_pins $pin -location $location \
+      -buffer_name tile_pin_buffer -net_name tile_pin_net
+    puts $pin_report [format "%-34s %6.1f ps" [get_full_name $pin] $slew]
+    incr pin_buffers
+  }
+}
+close $pin_report
+puts "eco: $pin_buffers tile pins given their own driver"
+
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
 unset_dont_touch $scan_links
@@ -170,7 +237,7 @@ foreach net_name {VDD_AO VSS VDD_C} {
 # The router left its last markers in place through its final passes, so
 # the signal nets that they name are routed again with the touched ones.
 set marker_nets 0
-set channel [open $report_dir/6_route_drc.rpt]
+set channel [open $report_dir/${source}_drc.rpt]
 foreach {match name} [regexp -all -inline {net:(\S+)} [read $channel]] {
   set net [$block findNet $name]
   if {$net eq "NULL"} {
@@ -194,11 +261,11 @@ puts "eco: $edits"
 
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
-global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/6_eco_congestion.rpt
+global_route -end_incremental -allow_congestion -congestion_report_file $report_dir/${stem}_congestion.rpt
 global_connect
-write_db $build_dir/6_eco.odb
+write_db $build_dir/$stem.odb
 
-set channel [open $report_dir/6_eco_summary.txt w]
+set channel [open $report_dir/${stem}_summary.txt w]
 foreach {name value} $edits {
   puts $channel [format "%-14s %s" $name $value]
 }

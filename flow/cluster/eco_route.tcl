@@ -5,7 +5,12 @@ source flow/cluster/summary.tcl
 set build_dir build/cluster
 set report_dir $build_dir/reports
 
-read_db $build_dir/6_eco.odb
+set stem 6_eco
+if {[info exists ::env(CLUSTER_ECO_ROUND)] && $::env(CLUSTER_ECO_ROUND) != 1} {
+  set stem 6_eco$::env(CLUSTER_ECO_ROUND)
+}
+
+read_db $build_dir/$stem.odb
 read_kit_liberty {SS FF}
 foreach corner {SS FF} {
   read_liberty -corner $corner [tile_liberty $corner]
@@ -22,7 +27,7 @@ set dbu [$block getDbUnitsPerMicron]
 # nets named by an earlier attempt
 # The router can stop with DRT-1231 (a pin without an access point) on a pin
 # that the ECO did not touch. The make rule then records that pin in
-# 6_eco_clear.txt and starts again, and the wires of its net are cleared
+# the round's _clear.txt file and starts again, and the wires of its net are cleared
 # here so that the net is routed afresh.
 proc find_escaped {kind name} {
   set block [ord::get_db_block]
@@ -34,7 +39,7 @@ proc find_escaped {kind name} {
   }
   return NULL
 }
-set clear_file $report_dir/6_eco_clear.txt
+set clear_file $report_dir/${stem}_clear.txt
 set cleared 0
 if {[file exists $clear_file]} {
   set channel [open $clear_file]
@@ -66,9 +71,9 @@ puts "eco route: $unrouted_before nets to route"
 # the router started them at pass 7, after 43 markers at passes 5 and 6,
 # and grew from 21 GB to 49 GB in six minutes until the kernel stopped it.
 # The last pass that the router runs is the one that -droute_end_iter names.
-detailed_route -output_drc $report_dir/6_eco_route_drc.rpt -droute_end_iter 6 -verbose 1
-check_antennas -report_file $report_dir/6_eco_route_antennas.txt
-write_db $build_dir/6_eco_route.odb
+detailed_route -output_drc $report_dir/${stem}_route_drc.rpt -droute_end_iter 6 -verbose 1
+check_antennas -report_file $report_dir/${stem}_route_antennas.txt
+write_db $build_dir/${stem}_route.odb
 
 set unrouted 0
 foreach net [$block getNets] {
@@ -82,14 +87,14 @@ foreach net [$block getNets] {
 # alone leaves the timer of a two-corner session without parasitics.
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $kit_dir/rcx_patterns.rules
-write_spef $build_dir/6_eco_route.spef
+write_spef $build_dir/${stem}_route.spef
 foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/6_eco_route.spef
+  read_spef -corner $corner $build_dir/${stem}_route.spef
 }
 report_checks -path_delay max -scenes SS -group_path_count 5 -fields {slew capacitance fanout} -digits 1 \
-  > $report_dir/6_eco_route_setup_ss.txt
+  > $report_dir/${stem}_route_setup_ss.txt
 report_checks -path_delay min -scenes FF -group_path_count 40 -endpoint_path_count 1 -format end \
-  > $report_dir/6_eco_route_hold_ff.txt
-write_stage_summary 6_eco_route [concat [list \
+  > $report_dir/${stem}_route_hold_ff.txt
+write_stage_summary ${stem}_route [concat [list \
   "drc markers" [drt::detailed_route_num_drvs] \
   "unrouted" $unrouted] [core_clock_lines]]

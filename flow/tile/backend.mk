@@ -22,7 +22,7 @@ $(eval $(call tile_stamp,final,$(TILE_BUILD)/6_route.odb $(TILE_BACKEND_COMMON) 
 $(TILE_BUILD)/7_final.odb: $(TILE_BUILD)/stamps/final
 	$(call tile_run,$(TILE_OPENROAD) flow/tile/finish.tcl,7_final)
 	@cat $(TILE_BUILD)/reports/7_final_summary.txt
-$(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v $(TILE_FINAL_SPEF): $(TILE_BUILD)/7_final.odb
+$(TILE_BUILD)/7_final.def $(TILE_BUILD)/7_final.v $(TILE_FINAL_SPEF) $(TILE_BUILD)/reports/7_final_summary.txt: $(TILE_BUILD)/7_final.odb
 tile-final: $(TILE_BUILD)/7_final.odb
 
 # GDS, streamed by KLayout from the DEF with the kit's cell layouts. The
@@ -37,7 +37,7 @@ $(TILE_LYT): $(TILE_KIT)/KLayout/asap7.lyt
 	sed -e 's|<lef-files>.*</lef-files>|$(foreach lef,$(TILE_KIT)/lef/asap7_tech_1x_201209.lef $(TILE_CELL_LEF),<lef-files>$(lef)</lef-files>)|' \
 	  $< > $@.new
 	@mv $@.new $@
-$(TILE_BUILD)/7_final.gds: $(TILE_BUILD)/7_final.def $(TILE_LYT)
+$(TILE_BUILD)/7_final.gds: $(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.def $(TILE_LYT)
 	$(call tile_run,klayout -zz -rd design_name=ct_tile -rd in_def=$(TILE_BUILD)/7_final.def \
 	  -rd in_files="$(TILE_CELL_GDS)" -rd seal_file= -rd out_file=$(TILE_BUILD)/7_final.partial.gds \
 	  -rd tech_file=$(TILE_LYT) -rd layer_map= -r $(FLOW_HOME)/util/def2stream.py,7_gds)
