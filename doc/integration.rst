@@ -505,7 +505,19 @@ The view is therefore optimistic at tile inputs, by about 70 ps at SS where
 the top drives a slow edge, by about 30 ps between tiles for want of the
 derate, and at hold by 8 to 16 ps at FF. Paths across the tile boundary are
 judged flat by the project's check, and the crossings into the tiles must
-meet their bounds there, which three paths do not yet do. The cluster's ports meet the top's own registers, so these
-differences stay inside the block. The views of this hand-off are still
-written without derates. The cluster's own view has not been compared with
-flat timing, nor has the TT corner or the shift modes of the tile's view.
+meet their bounds there. The cluster's ports meet the top's own registers,
+so these differences stay inside the block. The views of this hand-off are
+still written without derates. The cluster's own view has not been compared
+with flat timing, nor has the TT corner or the shift modes of the tile's
+view.
+
+A top that closes against the view must allow for causes 1 to 3 itself.
+The top's ECO does so for the tiles' test and control pins
+(``chan_in``, ``chan_win_in``, ``test_*``, ``rst_n``, ``advance``): each
+pin whose edge is over 60 ps at SS gets a BUFx6f of its own beside it, and
+the bounds from ``tclk`` and ``pclk`` into those pins are timed shortened by
+the tile's latest register insertion at SS (258.6 ps). On the final
+netlists of commit 3ae5522 flat timing then passes everywhere but at one
+endpoint, 11.1 ps short in capture at SS behind tile 0's ``chan_win_in``,
+which is about the derate that the view leaves out (runs/cluster-flat-1.rst).
+The table above is from e826337, before these changes.

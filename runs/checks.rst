@@ -35,6 +35,12 @@ made in the build folder and never committed, and failed as below.
        high
      - ``clamp output u_clamp_psum.g_bit[100].u_and is x``, 6029 errors,
        exit 1
+   * - clamp-sim
+     - copy of the top's final netlist with the enable of
+       ``u_clamp_psum.g_bit[48].u_and`` tied high, the cluster mutant that
+       the bench cannot catch (number 13 of sign-off's draw)
+     - ``CLAMP SIM FAIL at 118.615 ns: clamp output
+       u_clamp_psum.g_bit[48].u_and is x``, 6029 errors, exit 1
 
    * - scan-shift
      - copy of the placed tile netlist with the ``SI`` pin of

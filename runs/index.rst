@@ -38,6 +38,12 @@ informational.
  cluster-signoff-3   cluster    sign-off     e826337    +0.8         0           +7.6         0       0                     25,837 own, PASS
  cluster-signoff-4   cluster    sign-off     82487f7    stopped      n/a         n/a          n/a     n/a                   tiles at 0 W
  cluster-signoff-5   cluster    sign-off     82487f7    +0.8         0           +7.6         0       0                     25,837 own, PASS
+ make-signoff-1      tile       sign-off     39ba8fa    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-1      cluster    sign-off     39ba8fa    +4.2         0           +6.5         0       1 router marker       25,918 own, FAIL
+ cluster-flat-a1     cluster    ECO route    none       -3.0         -19.0       +7.6         0       0 after pass 6        25,957 own
+ cluster-flat-a2     cluster    ECO route    none       -20.8        -63.1       +6.3         0       0 after pass 6        26,029 own
+ cluster-eco-5       cluster    ECO route 2  3ae5522    +9.3         0           +7.9         0       0 after pass 6        26,000 own
+ cluster-signoff-6   cluster    sign-off     3ae5522    +11.8        0           +6.1         0       0                     26,000 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -73,6 +79,13 @@ the bench, run 4 was stopped, see cluster-signoff-2.rst).
 Row cluster-route-4b is the top with two-cut rail stacks (e0f2d96), whose
 grid, placement, tree and global route were built on a copy of the flow
 before the change joined it; its figures are the flow's from extraction.
+
+Row make-signoff-1 is the one ``make signoff`` from a clean checkout
+(make-signoff-1.rst). Rows cluster-flat-a1 and a2 are the first two ECO
+attempts against flat timing, made on the working tree and not committed,
+and cluster-eco-5 is the third after its second ECO round, all with the
+flow's figures from extraction (cluster-flat-1.rst); cluster-signoff-6 is
+the sign-off run on that database.
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

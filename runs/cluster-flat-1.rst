@@ -1,0 +1,110 @@
+Cluster: the top's ECO against flat timing
+==========================================
+
+The signed-off top of cluster-signoff-2.rst (final stage of commit e826337)
+passed sign-off through the tile's Liberty view but missed flat timing in
+three places, all at tile test inputs:
+
+=============  ===================  ==================================================
+ mode          setup at SS (ps)     path
+=============  ===================  ==================================================
+ func          -53.8                ``u_channel_fabric.chan_q[2]`` (tclk) to tile 1's
+                                    ``chan_out[2]`` relay register, one-clk bound
+ capture       -53.8, -14.5         the same, and tile 6's relay register to tile
+                                    7's through the fabric
+ shift_star    -4.7                 APB group register to tile 1's decompressor,
+                                    pclk bound
+=============  ===================  ==================================================
+
+Causes
+------
+
+The view-against-flat comparison (doc/integration.rst) gives three reasons
+why the top's own timing did not see these paths. A crossing bound ignores
+clock latency, but the view's setup value at a pin already subtracts the
+tile's insertion delay (170 to 259 ps at SS), so through the view such a
+path gains up to that much. The view's values are taken with an ideal edge,
+while the top drove the test pins with edges of 200 to 600 ps, over which
+the tile's input hold buffers took over 100 ps (111 ps at tile 1's
+``chan_in[2]``). The view carries no OCV derate on the tile's internal
+path. The tile was signed off with BUFx4 driving each input.
+
+Attempts
+--------
+
+Each attempt changed the ECO stage only and was judged by flat timing on
+the final netlists of both levels.
+
+1. Every tile test or control pin with an edge over 60 ps at SS (117 pins)
+   gets a BUFx4 (RVT, the tile's assumed driver) beside it, and the ECO times
+   the tclk and pclk bounds into those pins shortened by the tile's latest
+   register insertion at SS (650.4 ps). The ECO's own timing then showed
+   -165.8 ps at the start and repaired it to +0.6 ps. Flat timing: tiles 1
+   and 7 closed, but tile 0 missed by 51.1 ps in func and capture and
+   38.3 ps in shift_star. The new buffers' input wires, up to 226 um from the
+   fabric and the APB registers near the middle of the row, were routed again
+   and had no parasitics in the ECO's session, so repair could not see them.
+   One of them (``net4654``, 211 um) came back at 52.7 fF and 5.6 kOhm in
+   place of 45.1 fF and 4.0 kOhm, and its wire and buffer took 277 ps.
+2. As 1, with BUFx4 repeaters at equal steps of at most 70 um on each such
+   wire (75 repeaters). Flat timing got worse: -120.6 ps in capture and
+   -112.0 ps in shift_star, and the flow's own setup fell to -20.8 ps
+   (compare ring to tile 0's ``test_ring_load``). Each RVT repeater stage
+   took 85 to 100 ps at SS, while a 52 um segment of wire was only 1.27 kOhm
+   and 11.6 fF (about 7 ps). The stage delay was the RVT cell, not the wire.
+3. As 1 with the pin buffers as BUFx6f of the top's own Vt (LVT) and no
+   repeaters, and a second ECO round on the first round's routed result and
+   extraction, which now sees the new wires. The second round started at
+   -101.5 ps against the shortened bound (tile 7's ``chan_in[5]``), repaired
+   to -19.6 ps by resizing 42 cells, and added 43 cells. Both routes ended
+   with no marker, each after one DRT-1231 retry.
+
+================  ===========  ===========  ===========  ===========
+ flat, SS setup    e826337      attempt 1    attempt 2    attempt 3
+================  ===========  ===========  ===========  ===========
+ func              -53.8        -51.1        not run      +4.3
+ capture           -53.8        -51.1        -120.6       -11.1
+ shift_star        -4.7         -38.3        -112.0       +10.8
+ shift_daisy       pass         not run      not run      +43.7
+ tiles_off         pass         not run      not run      +4.3
+ worst FF hold     +7.6         +7.3         not run      +6.1
+================  ===========  ===========  ===========  ===========
+
+Attempt 3 leaves one endpoint: capture at SS, ``u_channel_fabric.se_q``
+(tclk) to tile 0's ``mask_q[3]`` through ``chan_win_in``, -11.1 ps::
+
+  wire11569/Y (BUFx2_ASAP7_75t_L)              31.7 fF  158.8 ps  105.1  455.8 v
+  tile_pin_buffer11114/Y (BUFx6f_ASAP7_75t_L)   5.5 fF   23.2 ps  109.6  565.4 v
+  ...
+  909.0   max_delay
+  -11.1   slack (VIOLATED)
+
+The second round's setup repair ended with one endpoint of its own over the
+shortened bound and inserted no buffer. Its bound leaves out the late derate
+on the tile's internal path (about 18 ps on the 353 ps behind this pin),
+which flat timing applies, so it passed this path while flat timing did not.
+The next step is to shorten the ECO's bound by that derate as well, and to
+write the tile's views with the derate so that the top sees it in every
+stage; both need the top's ECO to run again.
+
+Sign-off of attempt 3
+---------------------
+
+The flow's figures of attempt 3 after its second route were setup +9.3 ps,
+hold +7.9 ps at FF, 0 markers and 26,000 cells of the top's own. After the
+tile's whole run on the current bench (``SIGNOFF PASS tile: 27 passed``),
+``make cluster-signoff`` on commit 3ae5522 gave::
+
+  SIGNOFF PASS cluster: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+with setup +11.8 ps (func at SS), hold +6.1 ps (func at FF), no router
+marker, the top's drop 1.56% at the workload's power, 115.26 mW, clock slew
+37.3 ps at TT and port skew 44.9 ps (row cluster-signoff-6). On its final
+netlists the four-state reset check, the clamp simulation, scan shift (tile,
+daisy, top), the SLVT share (13.82%, 0.51%, 12.37%) and IR drop at 1.25
+times (VDD_C 1.79%, VDD_AO 1.95%, VSS 2.12%) pass.
+
+``make cluster-modes`` times the same database in each sign-off mode with
+that mode's own SDC, one session each. It agrees with sign-off to 0.1 ps in
+capture and both shift modes, and reads func 2.5 ps low at SS setup (+9.3
+against +11.8 ps) and 1.8 ps high at FF hold (+7.9 against +6.1 ps).

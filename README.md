@@ -10,41 +10,39 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after its ECO and final stage, commit e826337](runs/images/cluster_final_2.png)
+![cluster after its two ECO rounds, commit 3ae5522](runs/images/cluster_final_3.png)
 
-Both levels give `SIGNOFF PASS` in their whole `signoff` runs on commit
-82487f7 (runs/cluster-signoff-2.rst), on final databases built by the
-committed flow (the top's final stage at commit e826337, unchanged since).
-The design is **not signed off as a whole** yet: the project's own flat
-timing check misses setup on three paths into tile 1 and between tiles 6
-and 7, and the final databases were built stage by stage over several
-sessions, not by one `make signoff` from a clean checkout (Status, and
-signoff/pending). The figures below come from those runs and from the
-project's own checks on the same final netlists.
+The design is **not signed off as a whole**. The one `make signoff` from a
+clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave `SIGNOFF PASS`
+for the tile and `SIGNOFF FAIL` for the top on one router marker, and the
+project's flat timing check failed. The current flow (commit 3ae5522) adds
+a second ECO round and its own drivers at the tiles' test pins. Built stage
+by stage from the earlier build's route stage, its top gives `SIGNOFF PASS` (29 checks)
+(cluster-signoff-6), the tile `SIGNOFF PASS` on the current bench, and flat
+timing misses by 11.1 ps on one endpoint (runs/cluster-flat-1.rst). No
+clean `make signoff` has run at the current commit.
 
-| target | limit | measured | source |
-|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,877 routed (8 x 26,505 + 25,837) | runs/index.rst, tile-place-2 and cluster-place-4 |
-| tile setup at SS, 5% OCV, routed | slack >= 0 | +2.53 ps, all modes | runs/tile-signoff-2.rst |
-| tile hold at SS and FF, routed | slack >= 0 | +9.61 ps (FF) | runs/tile-signoff-2.rst |
-| tile sign-off | SIGNOFF PASS | PASS, 27 checks | runs/cluster-signoff-2.rst, runs/signoff.csv |
-| cluster setup at SS, 5% OCV, routed | slack >= 0 | +0.8 ps, all modes (func: `act_valid` to the input unit's clock-gate copies) | runs/cluster-signoff-2.rst |
-| cluster hold at SS and FF, routed | slack >= 0 | +10.2 ps (SS), +7.6 ps (FF), all modes | runs/cluster-signoff-2.rst |
-| cluster router markers and DRC | 0 | 0 and 0 (stock-block rules aside) | runs/cluster-signoff-2.rst |
-| cluster sign-off | SIGNOFF PASS | PASS, 29 checks | runs/cluster-signoff-2.rst, runs/signoff.csv |
-| flat setup and hold across the hierarchy | slack >= 0 | setup -53.8 ps (func, capture), -4.7 ps (shift_star), -14.5 ps (capture, tiles 6 to 7) at SS; hold +10.2 ps (SS), +7.6 ps (FF) | runs/cluster-signoff-2.rst (e826337) |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.39% top, 12.36% in all | runs/cluster-signoff-2.rst (e826337) |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.95%, VSS 2.11% | make ir-drop, runs/cluster-signoff-2.rst |
-| top's share of the drop at workload power | <= 1.6% | 1.56% | cluster sign-off (ir) |
-| tile's share of the drop at workload power | <= 0.8% | 0.43% | runs/tile-signoff-2.rst |
-| sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass on the final netlists of both levels | runs/cluster-signoff-2.rst (e826337) |
-| four-state reset check | no unknown control output | pass on the final netlists of both levels | runs/cluster-signoff-2.rst (e826337) |
-| scan shift through every chain | every chain, star and daisy | pass on the final netlists: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | runs/cluster-signoff-2.rst (e826337) |
-| testbench on RTL and netlists | BENCH PASS | 12 runs on RTL; gatesim 24 of 24 on the synthesized and final netlists at both levels | cluster and tile sign-off |
-| coverage | 90% lines and branches | 98.95% and 98.41% (cluster), 100% (tile) | cluster and tile sign-off |
-| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock at SS | port skew <= 45.45 ps, clock slew <= 60 ps at TT | port skew 44.4 ps, clock slew 37.3 ps, mean insertion 610.6 ps | cluster sign-off (clocks) |
+| target | limit | one `make signoff`, 39ba8fa | current flow, 3ae5522 | source |
+|---|---|---|---|---|
+| placed cells, both levels | about 196,000 | 237,958 routed (8 x 26,505 + 25,918) | 238,040 routed (8 x 26,505 + 26,000) | runs/index.rst |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks (bench of f58aac9) | runs/make-signoff-1.rst |
+| tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
+| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks | runs/make-signoff-1.rst, runs/cluster-flat-1.rst |
+| cluster setup at SS, all modes | slack >= 0 | +4.2 ps | +11.8 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +6.5 ps (FF) | +6.1 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -54.2 ps (func, capture), -28.0 ps (shift_star); hold +6.5 ps | setup -11.1 ps (capture, one endpoint), +4.3 ps or more elsewhere; hold +6.1 ps | make flat-timing |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.37% top, 12.36% in all | 13.82% tile, 0.51% top, 12.37% in all | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.95%, VSS 2.12% | make ir-drop |
+| top's share of the drop at workload power | <= 1.6% | 1.58% | 1.56% | cluster sign-off (ir) |
+| tile's share of the drop at workload power | <= 0.8% | 0.43% | 0.43% | tile sign-off (ir) |
+| sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
+| clamp simulation | no unknown past a clamp | pass | pass | make clamp-sim |
+| four-state reset check | no unknown control output | pass | pass | make xstate-netlist |
+| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
+| testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
+| coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% | cluster sign-off |
+| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
+| top clock at SS | clock slew <= 60 ps at TT, port registers in the window | clock slew 37.4 ps, mean insertion 614.7 ps | clock slew 37.3 ps, port skew 44.9 ps, mean insertion 613.2 ps | cluster sign-off (clocks) |
 
 ## Status
 
@@ -65,64 +63,59 @@ assertion.
 Closed: specification and interface (doc/), design review with its fixes
 and the review of the rebuild (A1 to A8), RTL of both levels at full size
 (`DEPTH` 6), reference model and testbench, UPF, constraints by mode at both
-levels, both levels from RTL to GDS with SIGNOFF PASS, the top's scan
-insertion (6,205 flops in eight chains of 775 to 776), and the project's own
-checks other than flat timing, each seen to fail on a bad input
-(runs/checks.rst). The rebuild of the top (runs/cluster-route-3.rst,
-cluster-route-4.rst, cluster-signoff-2.rst) closed every miss of its first
-sign-off run: the bump plan and grid (IR drop), the two-cut rail stacks (V6
-spacing and the router's M3 markers), the routed tile's views at every stage
-(macros), the clock-gate copies at their registers and equal repeaters on
-every branch (clock slew, port skew), the port registers' own clock buffers,
-the `TEST.TOP_CHAINS` rule (capture and shift setup), the ready
-synchronizer, the `chan_in` port buffers, the ECO's slew and hold repair,
-the final stage's SLVT swap of drivers near the slew limit, and the removal
-of rail stacks that the route stage had cut beside tile 6 (M6 bends).
+levels, both levels from RTL to GDS, the tile with `SIGNOFF PASS` in the
+clean `make signoff` run, the top's scan insertion (6,205 flops in eight
+chains of 775 to 776), and the project's own checks other than flat timing,
+each seen to fail on a bad input (runs/checks.rst). The rebuild of the top
+(runs/cluster-route-3.rst, cluster-route-4.rst, cluster-signoff-2.rst)
+closed every miss of its first sign-off run, and the top passed sign-off
+stage by stage at commit 82487f7. The clean run showed that `make signoff`
+runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
+(stage times in runs/make-signoff-1.rst).
 
 Open, each listed in signoff/pending or below:
 
-- Flat timing (signoff/pending, flat_timing). Two paths run through one
-  AO22x1 that drives tile 1's `chan_in[2]` pin with a 260 ps edge: the
-  channel register (`tclk`) to the tile's relay register under the one-clk
-  crossing bound (-53.8 ps in func and capture) and the APB group register
-  to the tile's decompressor under the `pclk` bound (-4.7 ps in
-  shift_star). Both bounds ignore clock latency, which the tile's Liberty
-  view folds into its setup arcs, so only flat timing sees the tile's
-  internal delay behind the pin. The third, -14.5 ps in capture between the
-  relay registers of tiles 6 and 7, is timed inside the view without OCV
-  derates. Every hold check passes flat.
-- Tile input edges. Sign-off does not judge a block's input pins. With the
-  slew limit on the design, the flow's final report lists tile inputs over
-  320 ps, up to 608 ps at tile 0's `chan_in[5]`, all of them test and weight
-  inputs that run across the strip. Buffering them needs the ECO stage with
-  the limit on the design and its route again.
-- Flow timing against sign-off: the flow times one superset SDC, not the
-  sign-off's modes. On the signed-off top its last figures predict
-  sign-off's within 3.2 ps (setup -2.4 against +0.8 ps on the same path,
-  hold +7.6 ps in both).
-- `make signoff` from a clean checkout in one go, with its stage times and
-  peak memory (each stage now writes them beside its log, and the run ends
-  with their table), has not been run; the signed-off databases were built
-  by the committed flow stage by stage over several sessions, and the ECO
-  route's retries (DRT-1231 on two untouched pins) are scripted.
-- The testbench's `stop_traffic` lowers `act_valid` and `wt_valid` when its
-  patience runs out, without a failure, so an operand still offered then is
-  dropped silently; a hang at that point is left to the later result
-  checks.
+- Flat timing (signoff/pending, flat_timing). On the current flow one
+  endpoint misses by 11.1 ps in capture at SS, from the channel fabric's
+  `se_q` (`tclk`) through tile 0's `chan_win_in` to its `mask_q[3]` under
+  the one-clk crossing bound. The top's ECO times these bounds through the
+  tile's view shortened by the tile's insertion delay, but the view also
+  leaves out the late derate on the tile's path behind the pin (about
+  18 ps here). Three ECO attempts are recorded in runs/cluster-flat-1.rst;
+  before them the misses were -53.8 ps (func, capture) and -4.7 ps
+  (shift_star). The tile's views are still written without derates.
+- The top's route is not repeated exactly between builds. The clean run's
+  ECO route left one M2 spacing marker beside tile 2 where the stage-by-stage
+  build had none, so the clean run's top failed sign-off on `routing`. The
+  current flow's second ECO round routes the first round's marker nets
+  again, but no clean run has tried it, so release 1.0 is not made.
+- Flow timing against sign-off: repair and the ECO time one superset SDC,
+  because the sign-off installation's `sdc.tcl` refuses a second input delay
+  with a reference pin on a port, so its mode files cannot be loaded as
+  modes of one OpenROAD session. `make cluster-modes` times the final
+  database in each sign-off mode with that mode's own SDC, one session each
+  (func at SS on the current flow reads setup +9.3 ps against sign-off's +11.8 ps and hold +7.9 ps at FF against +6.1 ps; capture and the shift modes agree to 0.1 ps).
+- Tile input edges. The tiles' test and control pins now have their own
+  driver beside them, at edges under 60 ps. The weight and activation inputs
+  keep edges of up to about 330 ps from the strip; their flat slack was
+  +79 ps or more on e826337 and was not compared with the view again.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
 - Cluster mutants that survive the bench (29/30 and 17/20), none of them
   visible at the ports as the interface specification defines them: a
-  psum clamp enable stuck at 1 (13; the queue loads only valid results, and
-  `res_data` is undefined while `res_valid` is low), the spine's stage-8
-  clock-gate enable with `~test_se` stuck at 1 (104; test mode with vectors
-  in flight is unspecified), tile 4's valid-gate enable with `~rst_n` stuck
-  at 1 (107; a datapath load outside a valid slice, stated in the
-  interface's Verification section), and bit 2 of the tile-reset hold
-  count's next value inverted (111; it still counts through 16 values, so
-  the tile reset lasts 16 cycles and the design does not change, which the
-  mutant run's prover left undecided).
+  psum clamp enable stuck at 1 (13; the queue loads only valid results and
+  `res_data` is undefined while `res_valid` is low, and a bench check of the
+  clamp outputs fails sign-off's `design` check, which keeps the bench out
+  of the design; the clamp simulation fails on a final netlist with that
+  enable tied high, runs/checks.rst), the spine's stage-8 clock-gate enable
+  with `~test_se` stuck at 1 (104; test mode with vectors in flight is
+  unspecified), tile 4's valid-gate enable with `~rst_n` stuck at 1 (107; a
+  datapath load outside a valid slice, stated in the interface's
+  Verification section), and bit 2 of the tile-reset hold count's next value
+  inverted (111; it still counts through 16 values, so the tile reset lasts
+  16 cycles and the design does not change, which the mutant run's prover
+  left undecided).
 
 ## Use
 
@@ -135,7 +128,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 | `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit c69dd7d ran it in 10.6 minutes, with a sign-off run of the top beside it |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
-| `make signoff` | both levels to GDS with the ECO stages, `signoff run --record` on each, the top's floorplan check, and the project's own checks on the final netlists (hours; outside CI) |
+| `make signoff` | both levels to GDS with the top's two ECO rounds, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; every step runs after a failing one, and the run ends with a table of stage times (about 4 hours; outside CI) |
 | `make cluster-pre-eco` | the top's routed database finished and signed off in build/cluster/pre_eco, while its ECO runs |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, netlists, SPEF, SDC, UPF, the tile's LEF and Liberty, and the cluster's LEF and Liberty |
 
