@@ -17,14 +17,14 @@ clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave `SIGNOFF PASS`
 for the tile and `SIGNOFF FAIL` for the top on one router marker, and the
 project's flat timing check failed. The current flow (commit 3ae5522) adds
 a second ECO round and its own drivers at the tiles' test pins. Built stage
-by stage from the earlier build's route stage, its top gives `SIGNOFF PASS` (29 checks)
-(cluster-signoff-6), the tile `SIGNOFF PASS` on the current bench, and flat
+by stage from the earlier build's route stage, its top gives `SIGNOFF PASS`
+with 29 checks (cluster-signoff-6), the tile `SIGNOFF PASS` on the current bench, and flat
 timing misses by 11.1 ps on one endpoint (runs/cluster-flat-1.rst). No
 clean `make signoff` has run at the current commit.
 
 | target | limit | one `make signoff`, 39ba8fa | current flow, 3ae5522 | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 237,958 routed (8 x 26,505 + 25,918) | 238,040 routed (8 x 26,505 + 26,000) | runs/index.rst |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,958 routed (8 x 26,505 + 25,918) | 210,037 at placement, 238,040 routed (8 x 26,505 + 26,000) | stage summaries, runs/index.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks (bench of f58aac9) | runs/make-signoff-1.rst |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
 | cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks | runs/make-signoff-1.rst, runs/cluster-flat-1.rst |
