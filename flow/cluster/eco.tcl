@@ -34,9 +34,11 @@ set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 # crossings into the tiles
 # A crossing bound ignores clock latency, but the view's setup value at a
 # tile pin already takes off the tile's own insertion delay, so through the
-# view such a path gains up to that delay over flat timing. Here the bounds
-# from tclk and pclk into the tiles' test and control pins are shortened by
-# the latest insertion to a tile register at SS.
+# view such a path gains up to that delay over flat timing. The view also
+# leaves out the late derate on the tile's path behind the pin, which the
+# tile's port budget allows 412 ps. Here the bounds from tclk and pclk into
+# the tiles' test and control pins are shortened by the latest insertion to
+# a tile register at SS and by 5% of 412 ps.
 set channel [open build/tile/reports/7_final_summary.txt]
 if {![regexp {latency SS\s+[0-9.]+ to ([0-9.]+) ps} [read $channel] -> tile_insertion]} {
   utl::error FLW 802 "no SS latency in the tile's final summary"
@@ -48,8 +50,9 @@ foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
     lappend tile_test_pins $pin
   }
 }
-set_max_delay [expr {909 - $tile_insertion}] -ignore_clock_latency -from [get_clocks {tclk pclk}] -to $tile_test_pins
-puts "eco: crossing bound into [llength $tile_test_pins] tile pins [expr {909 - $tile_insertion}] ps"
+set tile_bound [expr {909 - $tile_insertion - 0.05 * 412}]
+set_max_delay $tile_bound -ignore_clock_latency -from [get_clocks {tclk pclk}] -to $tile_test_pins
+puts "eco: crossing bound into [llength $tile_test_pins] tile pins $tile_bound ps"
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
 # The scan links stay don't-touch so that no repair removes them, except
