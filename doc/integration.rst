@@ -516,8 +516,9 @@ The top's ECO does so for the tiles' test and control pins
 (``chan_in``, ``chan_win_in``, ``test_*``, ``rst_n``, ``advance``): each
 pin whose edge is over 60 ps at SS gets a BUFx6f of its own beside it, and
 the bounds from ``tclk`` and ``pclk`` into those pins are timed shortened by
-the tile's latest register insertion at SS (258.6 ps). On the final
-netlists of commit 3ae5522 flat timing then passes everywhere but at one
-endpoint, 11.1 ps short in capture at SS behind tile 0's ``chan_win_in``,
-which is about the derate that the view leaves out (runs/cluster-flat-1.rst).
-The table above is from e826337, before these changes.
+the tile's latest register insertion at SS (258.6 ps) and by 5% of the
+412 ps that the tile's port budget leaves behind an input (629.8 ps in
+all). On the final netlists of commit 35eb1fb flat timing then passes
+everywhere but at one endpoint, 4.3 ps short in capture at SS behind tile
+0's ``chan_win_in`` (runs/cluster-flat-1.rst). The table above is from
+e826337, before these changes.

@@ -59,19 +59,27 @@ the final netlists of both levels.
    to -19.6 ps by resizing 42 cells, and added 43 cells. Both routes ended
    with no marker, each after one DRT-1231 retry.
 
-================  ===========  ===========  ===========  ===========
- flat, SS setup    e826337      attempt 1    attempt 2    attempt 3
-================  ===========  ===========  ===========  ===========
- func              -53.8        -51.1        not run      +4.3
- capture           -53.8        -51.1        -120.6       -11.1
- shift_star        -4.7         -38.3        -112.0       +10.8
- shift_daisy       pass         not run      not run      +43.7
- tiles_off         pass         not run      not run      +4.3
- worst FF hold     +7.6         +7.3         not run      +6.1
-================  ===========  ===========  ===========  ===========
+4. As 3, with the ECO's bound also shortened by the late derate on the
+   tile's path behind the pin, taken as 5% of the 412 ps that the tile's
+   port budget leaves for its own half (629.8 ps in place of 650.4 ps). The
+   second round started at -123.2 ps and ended at -39.3 ps on one endpoint
+   (tile 7's ``chan_in[2]``, which passes flat), with 36 cells added and 32
+   resized.
 
-Attempt 3 leaves one endpoint: capture at SS, ``u_channel_fabric.se_q``
-(tclk) to tile 0's ``mask_q[3]`` through ``chan_win_in``, -11.1 ps::
+================  ===========  ===========  ===========  ===========  ===========
+ flat, SS setup    e826337      attempt 1    attempt 2    attempt 3    attempt 4
+================  ===========  ===========  ===========  ===========  ===========
+ func              -53.8        -51.1        not run      +4.3         +4.3
+ capture           -53.8        -51.1        -120.6       -11.1        -4.3
+ shift_star        -4.7         -38.3        -112.0       +10.8        +37.6
+ shift_daisy       pass         not run      not run      +43.7        +65.5
+ tiles_off         pass         not run      not run      +4.3         +4.3
+ worst FF hold     +7.6         +7.3         not run      +6.1         +7.1
+================  ===========  ===========  ===========  ===========  ===========
+
+Attempts 3 and 4 leave the same endpoint: capture at SS,
+``u_channel_fabric.se_q`` (tclk) to tile 0's ``mask_q[3]`` through
+``chan_win_in``, -11.1 ps and then -4.3 ps. On attempt 3::
 
   wire11569/Y (BUFx2_ASAP7_75t_L)              31.7 fF  158.8 ps  105.1  455.8 v
   tile_pin_buffer11114/Y (BUFx6f_ASAP7_75t_L)   5.5 fF   23.2 ps  109.6  565.4 v
@@ -80,15 +88,19 @@ Attempt 3 leaves one endpoint: capture at SS, ``u_channel_fabric.se_q``
   -11.1   slack (VIOLATED)
 
 The second round's setup repair ended with one endpoint of its own over the
-shortened bound and inserted no buffer. Its bound leaves out the late derate
-on the tile's internal path (about 18 ps on the 353 ps behind this pin),
-which flat timing applies, so it passed this path while flat timing did not.
-The next step is to shorten the ECO's bound by that derate as well, and to
-write the tile's views with the derate so that the top sees it in every
-stage; both need the top's ECO to run again.
+shortened bound and inserted no buffer. In attempt 3 the bound left out the
+late derate on the tile's internal path (about 18 ps on the 353 ps behind
+this pin), which flat timing applies; attempt 4 added it and gained 6.8 ps
+here, but its ECO still took the path as met. Through the view the ECO
+reads this pin's setup value from the tile's timing model, which was not
+compared with the flat path here; the ``wire11569`` buffer (BUFx2, 26 fF,
+a 133 ps edge) that repair placed in the first round was left unchanged by
+the second. The next steps are to write the tile's views with the derate,
+so that every stage of the top sees it, and to find why the ECO reads this
+path as met.
 
-Sign-off of attempt 3
----------------------
+Sign-off of attempts 3 and 4
+----------------------------
 
 The flow's figures of attempt 3 after its second route were setup +9.3 ps,
 hold +7.9 ps at FF, 0 markers and 26,000 cells of the top's own. After the
@@ -104,7 +116,16 @@ netlists the four-state reset check, the clamp simulation, scan shift (tile,
 daisy, top), the SLVT share (13.82%, 0.51%, 12.37%) and IR drop at 1.25
 times (VDD_C 1.79%, VDD_AO 1.95%, VSS 2.12%) pass.
 
-``make cluster-modes`` times the same database in each sign-off mode with
+Attempt 4 (commit 35eb1fb), built the same way in a second checkout from
+the same route stage, gave ``SIGNOFF PASS cluster: 28 passed`` (the lock
+check not applicable there, since that checkout has no lock folder beside
+it), with setup +11.9 ps, hold +7.1 ps at FF, no router marker, the top's
+drop 1.56%, 115.26 mW, clock slew 37.3 ps and port skew 45.1 ps (row
+cluster-signoff-7). The same own checks pass on its netlists (SLVT 13.82%,
+0.61%, 12.38%; IR drop 1.79%, 1.95%, 2.12%), and flat timing misses by
+4.3 ps on the one endpoint above.
+
+On attempt 3, ``make cluster-modes`` times the same database in each sign-off mode with
 that mode's own SDC, one session each. It agrees with sign-off to 0.1 ps in
 capture and both shift modes, and reads func 2.5 ps low at SS setup (+9.3
 against +11.8 ps) and 1.8 ps high at FF hold (+7.9 against +6.1 ps).

@@ -44,6 +44,8 @@ informational.
  cluster-flat-a2     cluster    ECO route    none       -20.8        -63.1       +6.3         0       0 after pass 6        26,029 own
  cluster-eco-5       cluster    ECO route 2  3ae5522    +9.3         0           +7.9         0       0 after pass 6        26,000 own
  cluster-signoff-6   cluster    sign-off     3ae5522    +11.8        0           +6.1         0       0                     26,000 own, PASS
+ cluster-eco-6       cluster    ECO route 2  35eb1fb    +8.4         0           +7.4         0       0 after pass 6        25,993 own
+ cluster-signoff-7   cluster    sign-off     35eb1fb    +11.9        0           +7.1         0       0                     25,993 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -83,9 +85,9 @@ before the change joined it; its figures are the flow's from extraction.
 Row make-signoff-1 is the one ``make signoff`` from a clean checkout
 (make-signoff-1.rst). Rows cluster-flat-a1 and a2 are the first two ECO
 attempts against flat timing, made on the working tree and not committed,
-and cluster-eco-5 is the third after its second ECO round, all with the
-flow's figures from extraction (cluster-flat-1.rst); cluster-signoff-6 is
-the sign-off run on that database.
+cluster-eco-5 and 6 are the third and fourth after their second ECO round,
+all with the flow's figures from extraction (cluster-flat-1.rst);
+cluster-signoff-6 and 7 are the sign-off runs on those databases.
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

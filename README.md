@@ -10,28 +10,29 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after its two ECO rounds, commit 3ae5522](runs/images/cluster_final_3.png)
+![cluster after its two ECO rounds, commit 35eb1fb](runs/images/cluster_final_4.png)
 
 The design is **not signed off as a whole**. The one `make signoff` from a
 clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave `SIGNOFF PASS`
 for the tile and `SIGNOFF FAIL` for the top on one router marker, and the
-project's flat timing check failed. The current flow (commit 3ae5522) adds
+project's flat timing check failed. The current flow (commit 35eb1fb) adds
 a second ECO round and its own drivers at the tiles' test pins. Built stage
 by stage from the earlier build's route stage, its top gives `SIGNOFF PASS`
-with 29 checks (cluster-signoff-6), the tile `SIGNOFF PASS` on the current bench, and flat
-timing misses by 11.1 ps on one endpoint (runs/cluster-flat-1.rst). No
-clean `make signoff` has run at the current commit.
+with 28 checks (cluster-signoff-7, lock not applicable in that checkout),
+the tile `SIGNOFF PASS` on the current bench, and flat timing misses by
+4.3 ps on one endpoint (runs/cluster-flat-1.rst). No clean `make signoff`
+has run at the current commit.
 
-| target | limit | one `make signoff`, 39ba8fa | current flow, 3ae5522 | source |
+| target | limit | one `make signoff`, 39ba8fa | current flow, 35eb1fb | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,958 routed (8 x 26,505 + 25,918) | 210,037 at placement, 238,040 routed (8 x 26,505 + 26,000) | stage summaries, runs/index.rst |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,958 routed (8 x 26,505 + 25,918) | 210,037 at placement, 238,033 routed (8 x 26,505 + 25,993) | stage summaries, runs/index.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks (bench of f58aac9) | runs/make-signoff-1.rst |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
-| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks | runs/make-signoff-1.rst, runs/cluster-flat-1.rst |
-| cluster setup at SS, all modes | slack >= 0 | +4.2 ps | +11.8 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +6.5 ps (FF) | +6.1 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -54.2 ps (func, capture), -28.0 ps (shift_star); hold +6.5 ps | setup -11.1 ps (capture, one endpoint), +4.3 ps or more elsewhere; hold +6.1 ps | make flat-timing |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.37% top, 12.36% in all | 13.82% tile, 0.51% top, 12.37% in all | make slvt-share |
+| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 28 checks | runs/make-signoff-1.rst, runs/cluster-flat-1.rst |
+| cluster setup at SS, all modes | slack >= 0 | +4.2 ps | +11.9 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +6.5 ps (FF) | +7.1 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -54.2 ps (func, capture), -28.0 ps (shift_star); hold +6.5 ps | setup -4.3 ps (capture, one endpoint), +4.3 ps or more elsewhere; hold +7.1 ps | make flat-timing |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.37% top, 12.36% in all | 13.82% tile, 0.61% top, 12.38% in all | make slvt-share |
 | static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.95%, VSS 2.12% | make ir-drop |
 | top's share of the drop at workload power | <= 1.6% | 1.58% | 1.56% | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% | 0.43% | tile sign-off (ir) |
@@ -42,7 +43,7 @@ clean `make signoff` has run at the current commit.
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
 | coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% | cluster sign-off |
 | mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock at SS | clock slew <= 60 ps at TT, port registers in the window | clock slew 37.4 ps, mean insertion 614.7 ps | clock slew 37.3 ps, port skew 44.9 ps, mean insertion 613.2 ps | cluster sign-off (clocks) |
+| top clock at SS | clock slew <= 60 ps at TT, port registers in the window | clock slew 37.4 ps, mean insertion 614.7 ps | clock slew 37.3 ps, port skew 45.1 ps, mean insertion 613.5 ps | cluster sign-off (clocks) |
 
 ## Status
 
@@ -76,14 +77,14 @@ runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
 Open, each listed in signoff/pending or below:
 
 - Flat timing (signoff/pending, flat_timing). On the current flow one
-  endpoint misses by 11.1 ps in capture at SS, from the channel fabric's
+  endpoint misses by 4.3 ps in capture at SS, from the channel fabric's
   `se_q` (`tclk`) through tile 0's `chan_win_in` to its `mask_q[3]` under
   the one-clk crossing bound. The top's ECO times these bounds through the
-  tile's view shortened by the tile's insertion delay, but the view also
-  leaves out the late derate on the tile's path behind the pin (about
-  18 ps here). Three ECO attempts are recorded in runs/cluster-flat-1.rst;
-  before them the misses were -53.8 ps (func, capture) and -4.7 ps
-  (shift_star). The tile's views are still written without derates.
+  tile's view shortened by the tile's insertion delay and by the late
+  derate that the view leaves out, and still reads this path as met. Four
+  ECO attempts are recorded in runs/cluster-flat-1.rst; before them the
+  misses were -53.8 ps (func, capture) and -4.7 ps (shift_star). The
+  tile's views are still written without derates.
 - The top's route is not repeated exactly between builds. The clean run's
   ECO route left one M2 spacing marker beside tile 2 where the stage-by-stage
   build had none, so the clean run's top failed sign-off on `routing`. The
@@ -94,7 +95,10 @@ Open, each listed in signoff/pending or below:
   with a reference pin on a port, so its mode files cannot be loaded as
   modes of one OpenROAD session. `make cluster-modes` times the final
   database in each sign-off mode with that mode's own SDC, one session each
-  (func at SS on the current flow reads setup +9.3 ps against sign-off's +11.8 ps and hold +7.9 ps at FF against +6.1 ps; capture and the shift modes agree to 0.1 ps).
+  (on commit 3ae5522 func reads setup +9.3 ps against sign-off's +11.8 ps
+  and hold +7.9 ps at FF against +6.1 ps, and capture and the shift modes
+  agree to 0.1 ps; on 35eb1fb func reads +8.4 against +11.9 ps and hold
+  +7.4 against +7.1 ps).
 - Tile input edges. The tiles' test and control pins now have their own
   driver beside them, at edges under 60 ps. The weight and activation inputs
   keep edges of up to about 330 ps from the strip; their flat slack was
