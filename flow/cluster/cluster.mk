@@ -151,7 +151,7 @@ define cluster_eco_route
 	@cat $(CLUSTER_BUILD)/reports/$(2)_route_summary.txt
 endef
 
-CLUSTER_ECO_INPUTS := build/tile/reports/7_final_summary.txt $(CLUSTER_BACKEND) flow/cluster/eco.tcl
+CLUSTER_ECO_INPUTS := build/tile/reports/8_pin_depth_SS.txt $(CLUSTER_BACKEND) flow/cluster/eco.tcl
 $(eval $(call cluster_stamp,eco,$(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/6_route.spef $(CLUSTER_ECO_INPUTS)))
 $(CLUSTER_BUILD)/6_eco.odb: $(CLUSTER_BUILD)/stamps/eco
 	$(call cluster_eco,1,6_eco)

@@ -33,26 +33,51 @@ set tile_cells [get_cells -filter "ref_name == ct_tile" *]
 
 # crossings into the tiles
 # A crossing bound ignores clock latency, but the view's setup value at a
-# tile pin already takes off the tile's own insertion delay, so through the
-# view such a path gains up to that delay over flat timing. The view also
-# leaves out the late derate on the tile's path behind the pin, which the
-# tile's port budget allows 412 ps. Here the bounds from tclk and pclk into
-# the tiles' test and control pins are shortened by the latest insertion to
-# a tile register at SS and by 5% of 412 ps.
-set channel [open build/tile/reports/7_final_summary.txt]
-if {![regexp {latency SS\s+[0-9.]+ to ([0-9.]+) ps} [read $channel] -> tile_insertion]} {
-  utl::error FLW 802 "no SS latency in the tile's final summary"
-}
-close $channel
-set tile_test_pins {}
-foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
-  if {[regexp {^(chan_in|chan_win_in|test_)} [get_property $pin lib_pin_name]]} {
-    lappend tile_test_pins $pin
+# tile pin has the capturing register's insertion delay taken off, and the
+# view leaves out the late derate behind the pin. Through the view such a
+# path gained up to 63 ps over flat timing at one pin and lost as much at
+# another, so no single shortening of the bound fits every pin. Each test
+# and control pin of a tile gets its own bound for each edge instead: one
+# clk period, less the tile's depth behind the pin (pin_depth.tcl), plus the
+# view's setup value at the pin, which the timer then takes off again.
+set depth_of {}
+set channel [open build/tile/reports/8_pin_depth_SS.txt]
+foreach line [split [read $channel] \n] {
+  if {[llength $line] == 5} {
+    lassign $line name - rise - fall
+    dict set depth_of $name [list $rise $fall]
   }
 }
-set tile_bound [expr {909 - $tile_insertion - 0.05 * 412}]
-set_max_delay $tile_bound -ignore_clock_latency -from [get_clocks {tclk pclk}] -to $tile_test_pins
-puts "eco: crossing bound into [llength $tile_test_pins] tile pins $tile_bound ps"
+close $channel
+if {[dict size $depth_of] == 0} {
+  utl::error FLW 802 "no pin depth in the tile's report"
+}
+set channel [open [tile_liberty SS]]
+set library [read $channel]
+close $channel
+set view_setup_of {}
+foreach chunk [split [string map [list "pin(\"" \x01] $library] \x01] {
+  set pattern {^([^"]+)"\).*timing_type : setup_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\);}
+  if {[regexp $pattern $chunk -> name rise fall]} {
+    dict set view_setup_of $name [list $rise $fall]
+  }
+}
+set tile_test_pins {}
+set bounds 0
+foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
+  set name [get_property $pin lib_pin_name]
+  if {![dict exists $depth_of $name]} continue
+  if {![dict exists $view_setup_of $name]} {
+    utl::error FLW 803 "no setup value for $name in the tile's view"
+  }
+  lappend tile_test_pins $pin
+  foreach edge {rise fall} depth [dict get $depth_of $name] view_setup [dict get $view_setup_of $name] {
+    if {$depth eq "-"} continue
+    set_max_delay [expr {909 - $depth + $view_setup}] -ignore_clock_latency -from [get_clocks {tclk pclk}] -${edge}_to $pin
+    incr bounds
+  }
+}
+puts "eco: [llength $tile_test_pins] tile pins with $bounds crossing bounds of their own"
 set_dont_touch [get_nets -of_objects [get_pins -of_objects $tile_cells -filter "direction == output"]]
 
 # The scan links stay don't-touch so that no repair removes them, except

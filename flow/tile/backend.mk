@@ -1,6 +1,6 @@
 TILE_BACKEND_COMMON := $(TILE_SETTINGS) flow/tile/summary.tcl constraints/tile_flow.sdc
 
-.PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-signoff
+.PHONY: tile-cts tile-route tile-final tile-gds tile-final-views tile-pin-depth tile-signoff
 
 # clock tree, then setup and hold repair against the built tree
 $(eval $(call tile_stamp,cts,$(TILE_BUILD)/4_place.odb $(TILE_BACKEND_COMMON) flow/tile/cts.tcl))
@@ -60,6 +60,13 @@ $(TILE_FINAL_VIEWS)/ct_tile_%.lib: $(TILE_BUILD)/stamps/final_views
 $(TILE_FINAL_VIEWS)/ct_tile.lef: $(TILE_BUILD)/stamps/final_views
 	$(call tile_run,$(TILE_FINAL_VIEW_ENV) $(TILE_OPENROAD) flow/tile/views.tcl,8_views_lef)
 tile-final-views: $(foreach corner,$(TILE_CORNERS),$(TILE_FINAL_VIEWS)/ct_tile_$(corner).lib) $(TILE_FINAL_VIEWS)/ct_tile.lef
+
+# depth behind each test and control pin at SS, for the top's ECO
+$(eval $(call tile_stamp,pin_depth,$(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final_SS.spef $(TILE_COMMON) \
+  flow/tile/pin_depth.tcl))
+$(TILE_BUILD)/reports/8_pin_depth_SS.txt: $(TILE_BUILD)/stamps/pin_depth
+	$(call tile_run,$(TILE_OPENROAD) flow/tile/pin_depth.tcl,8_pin_depth)
+tile-pin-depth: $(TILE_BUILD)/reports/8_pin_depth_SS.txt
 
 # the whole sign-off of the tile
 tile-signoff: $(TILE_BUILD)/7_final.odb $(TILE_BUILD)/7_final.gds
