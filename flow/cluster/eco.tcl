@@ -113,14 +113,24 @@ foreach inst [$block getInsts] {
 # -2.9 ps after the new buffers were routed.
 global_route -start_incremental
 
+# A net that this session adds or changes has no extraction, and without an
+# estimate the timer gave it no wire at all (EST-0027), so a buffer that
+# repair_design put on a 200 um wire looked free and was 46 ps late once
+# routed. Every net is estimated from global routing and the extraction is
+# then read again over the estimate, so only new and changed nets keep it.
+estimate_parasitics -global_routing
+foreach corner {SS FF} {
+  read_spef -corner $corner $build_dir/$source.spef
+}
+
 # drivers of the tiles' test and control pins
 # The tile's view takes its setup and hold values with an ideal edge at the
 # pin, while the tile was signed off with BUFx4 driving each input. Flat
 # timing found edges of 200 to 600 ps at these pins, over which the tile's
 # input hold buffers took more than 100 ps. Each such pin with an edge over
 # 60 ps at SS gets a buffer of its own beside it, outside the tile, of the
-# top's usual Vt. Its input wire is routed again and has no parasitics in
-# this session, so the second round repairs what that wire costs.
+# top's usual Vt. Its input wire is routed again and is timed here from
+# global routing, so the second round repairs what the routed wire costs.
 set edge_limit 60
 set dbu [$block getDbUnitsPerMicron]
 set pin_report [open $report_dir/${stem}_tile_pins.txt w]
