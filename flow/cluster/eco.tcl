@@ -113,14 +113,20 @@ foreach inst [$block getInsts] {
 # -2.9 ps after the new buffers were routed.
 global_route -start_incremental
 
-# A net that this session adds or changes has no extraction, and without an
-# estimate the timer gave it no wire at all (EST-0027), so a buffer that
-# repair_design put on a 200 um wire looked free and was 46 ps late once
-# routed. Every net is estimated from global routing and the extraction is
-# then read again over the estimate, so only new and changed nets keep it.
-estimate_parasitics -global_routing
-foreach corner {SS FF} {
-  read_spef -corner $corner $build_dir/$source.spef
+# A net that a round adds or changes has no extraction, and without an
+# estimate the timer gives it no wire at all (EST-0027), so a buffer that
+# the second round's repair_design put on a 200 um wire looked free and was
+# 46 ps late once routed. In the second round every net is estimated from
+# global routing and the extraction is then read again over the estimate,
+# so only the nets that the round adds or changes keep it. The first round
+# cannot do this: insert_buffer stops on SIGFPE in the legalizer once the
+# estimate is made, and ending the incremental routing for the estimate
+# leaves trees that repair_design cannot rebuild (RSZ-0074).
+if {$round > 1} {
+  estimate_parasitics -global_routing
+  foreach corner {SS FF} {
+    read_spef -corner $corner $build_dir/$source.spef
+  }
 }
 
 # drivers of the tiles' test and control pins
@@ -129,13 +135,18 @@ foreach corner {SS FF} {
 # timing found edges of 200 to 600 ps at these pins, over which the tile's
 # input hold buffers took more than 100 ps. Each such pin with an edge over
 # 60 ps at SS gets a buffer of its own beside it, outside the tile, of the
-# top's usual Vt. Its input wire is routed again and is timed here from
-# global routing, so the second round repairs what the routed wire costs.
+# top's usual Vt. Its input wire is routed again and has no parasitics in
+# the first round, so the second round repairs what that wire costs. Only
+# the first round adds these drivers.
 set edge_limit 60
 set dbu [$block getDbUnitsPerMicron]
 set pin_report [open $report_dir/${stem}_tile_pins.txt w]
 set pin_buffers 0
-foreach tile [get_cells -filter "ref_name == ct_tile" *] {
+set pin_tiles {}
+if {$round == 1} {
+  set pin_tiles [get_cells -filter "ref_name == ct_tile" *]
+}
+foreach tile $pin_tiles {
   set box [[sta::sta_to_db_inst $tile] getBBox]
   foreach pin [get_pins -of_objects $tile -filter "direction == input"] {
     if {![regexp {^(chan_in|chan_win_in|test_|rst_n|advance)} [get_property $pin lib_pin_name]]} continue
