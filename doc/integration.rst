@@ -512,13 +512,22 @@ with flat timing, nor has the TT corner or the shift modes of the tile's
 view.
 
 A top that closes against the view must allow for causes 1 to 3 itself.
-The top's ECO does so for the tiles' test and control pins
-(``chan_in``, ``chan_win_in``, ``test_*``, ``rst_n``, ``advance``): each
-pin whose edge is over 60 ps at SS gets a BUFx6f of its own beside it, and
-the bounds from ``tclk`` and ``pclk`` into those pins are timed shortened by
-the tile's latest register insertion at SS (258.6 ps) and by 5% of the
-412 ps that the tile's port budget leaves behind an input (629.8 ps in
-all). On the final netlists of commit 35eb1fb flat timing then passes
-everywhere but at one endpoint, 4.3 ps short in capture at SS behind tile
-0's ``chan_win_in`` (runs/cluster-flat-1.rst). The table above is from
-e826337, before these changes.
+The top's ECO does so for the tiles' test and control pins. In its first
+round each such pin (``chan_in``, ``chan_win_in``, ``test_*``, ``rst_n``,
+``advance``) whose edge is over 60 ps at SS gets a BUFx6f of its own
+beside it. Each of the 104 pins ``chan_in``, ``chan_win_in`` and
+``test_*`` other than ``test_se`` then gets a crossing bound of its own for
+each edge: one ``clk`` period (909 ps), less the routed tile's depth behind
+the pin at SS with the late derate and a 60 ps edge at the pin (the tile
+stage ``make tile-pin-depth``, report ``8_pin_depth_SS.txt``), plus the
+view's setup value at the pin, which the timer takes off again. In its
+second round the nets that the first round added or changed are timed from
+global routing, every other net from extraction. A single bound shortened
+by the tile's latest insertion and a derate on its input budget (629.8 ps,
+commit 35eb1fb) read tile 0's ``chan_win_in`` 72 ps worse than flat timing
+and tile 7's ``chan_in`` pins as failing where flat timing passes; the
+per-pin bound read the first of these 8.4 ps worse than flat timing, most
+of it from the 60 ps edge that the depth assumes (runs/cluster-flat-1.rst,
+attempts 5 and 6). The figures of flat timing on the current flow are in
+the README and in make-signoff-2.rst. The table above is from e826337,
+before these changes.

@@ -93,11 +93,81 @@ late derate on the tile's internal path (about 18 ps on the 353 ps behind
 this pin), which flat timing applies; attempt 4 added it and gained 6.8 ps
 here, but its ECO still took the path as met. Through the view the ECO
 reads this pin's setup value from the tile's timing model, which was not
-compared with the flat path here; the ``wire11569`` buffer (BUFx2, 26 fF,
-a 133 ps edge) that repair placed in the first round was left unchanged by
-the second. The next steps are to write the tile's views with the derate,
-so that every stage of the top sees it, and to find why the ECO reads this
-path as met.
+compared with the flat path here. The ``wire11569`` buffer (BUFx2, 26 fF,
+a 133 ps edge) was inserted by the second round's ``repair_design``, as
+its log shows for attempt 4, and timed there with no wire on its input (an
+earlier version of this record said the first round). Attempts 5 and 6
+below find why the ECO read this path as met.
+
+Attempts 5 and 6: a bound per pin, and wires that the ECO can see
+-----------------------------------------------------------------
+
+On the final database of attempt 4 the ECO's single shortened bound
+(629.8 ps) read tile 0's ``chan_win_in`` at -76.6 ps, where flat timing
+reads -4.3 ps, and tile 7's ``chan_in[0]`` and ``chan_in[3]`` at -59.4 and
+-54.2 ps, where flat timing passes. The single bound takes the tile's
+latest register insertion and one input budget for every pin, while the
+view's setup value at a pin (155.8 ps rising and 138.9 ps falling at
+``chan_win_in``) already holds that pin's own insertion and logic. Repair
+therefore spent itself on pins that flat timing passes, and the ECO's
+second round of attempt 4 started at -44.1 ps on tile 7's pins.
+
+5. Commit 1b1ebce. A new tile stage (``make tile-pin-depth``,
+   flow/tile/pin_depth.tcl) times the depth behind each tile test and
+   control pin at SS with the late derate (1.05) and a 60 ps edge at the
+   pin, ``test_se`` excluded; ``chan_win_in`` is 349.2 ps deep rising and
+   361.3 ps falling. The ECO gives each of the 104 such pins its own bound
+   per edge, one ``clk`` period (909 ps) less the depth plus the view's
+   setup value there, as ``set_max_delay -rise_to`` / ``-fall_to``. On
+   attempt 4's final database this reads tile 0's ``chan_win_in`` at
+   -12.7 ps against flat timing's -4.3 ps; the 60 ps edge makes it about
+   8 ps pessimistic there. Built from the route stage, the first round
+   repaired to +4.2 ps (117 pin drivers, 464 cells added, one DRT-1231
+   retry in its route), the second started at -56.6 ps and ended at
+   -2.0 ps by its own estimate, and the final stage read setup +9.7 ps,
+   hold +7.9 ps at FF and no marker. Flat timing got worse in capture:
+   -38.1 ps at tile 0's ``mask_q[3]`` through ``chan_win_in``, where
+   ``wire11569`` (BUFx2) now drove a routed wire of 74.4 ps with a
+   247.5 ps edge. Nets that an ECO round adds or changes had no parasitics
+   in its session (EST-0027 and wire load models), so the second round's
+   ``repair_design`` placed that buffer on a 200 um wire and timed it as
+   free. A test on the second round's input: without estimates, the pin
+   read +112.5 ps after ``repair_design``; with the new nets estimated from
+   global routing it read -98.5 ps, and ``repair_timing`` took it to
+   +54.2 ps.
+6. Commits 3e9f8cf and fc7e3f6. In the second round, right after
+   ``global_route -start_incremental``, ``estimate_parasitics
+   -global_routing`` runs and the extraction is read again over it (SS and
+   FF), so that the nets which the round adds or changes carry global-route
+   estimates and every other net its extracted wire. The first round could
+   not take the same step: an estimate before its pin drivers are inserted
+   stopped ``insert_buffer`` on SIGFPE in the legalizer
+   (``dpl::Opendp::pointOffMacro``), and ending the incremental routing
+   after the insertion left trees that ``repair_design`` could not rebuild
+   (RSZ-0074); so the first round adds the pin drivers and the second
+   repairs with their wires seen. Run on attempt 5's first-round result
+   (in a second checkout, whose ECO stamp was written again and whose
+   first-round databases were given new dates by hand so that make would
+   not rebuild them), the second round started at -98.5 ps and ended at
+   -22.5 ps on one endpoint (tile 7's ``chan_in[2]``, RSZ-0062: no further
+   move), adding 37 cells (BUFx16f among them) and routing 137 nets again.
+   Its final stage finished, but the machine was replaced before its
+   figures were read; the figures of this flow are those of the clean
+   ``make signoff`` at commit fc7e3f6 (make-signoff-2.rst).
+
+================  ===========  ===========
+ flat, SS setup    attempt 4    attempt 5
+================  ===========  ===========
+ func              +4.3         +4.3
+ capture           -4.3         -38.1
+ shift_star        +37.6        +14.0
+ shift_daisy       +65.5        +48.8
+ tiles_off         +4.3         +4.3
+ worst FF hold     +7.1         +6.8
+================  ===========  ===========
+
+Attempt 6's flat figures come from the clean run at commit fc7e3f6
+(make-signoff-2.rst).
 
 Sign-off of attempts 3 and 4
 ----------------------------

@@ -46,6 +46,9 @@ informational.
  cluster-signoff-6   cluster    sign-off     3ae5522    +11.8        0           +6.1         0       0                     26,000 own, PASS
  cluster-eco-6       cluster    ECO route 2  35eb1fb    +8.4         0           +7.4         0       0 after pass 6        25,993 own
  cluster-signoff-7   cluster    sign-off     35eb1fb    +11.9        0           +7.1         0       0                     25,993 own, PASS
+ cluster-eco-7       cluster    ECO route 2  1b1ebce    +9.7         not read    +7.9         0       0                     not read
+ make-signoff-2      tile       sign-off     fc7e3f6    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-2      cluster    g. route     fc7e3f6    -13.6        -54.5       -0.1         0       n/a                   25,493 own
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -88,6 +91,11 @@ attempts against flat timing, made on the working tree and not committed,
 cluster-eco-5 and 6 are the third and fourth after their second ECO round,
 all with the flow's figures from extraction (cluster-flat-1.rst);
 cluster-signoff-6 and 7 are the sign-off runs on those databases.
+Row cluster-eco-7 is attempt 5 after its second ECO round, built in a
+second checkout whose build was lost with its machine before its TNS and
+cell count were copied here; attempt 6's second round was built the same
+way and its final figures were never read (cluster-flat-1.rst). Rows
+make-signoff-2 are the clean run at fc7e3f6 (make-signoff-2.rst).
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

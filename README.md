@@ -12,18 +12,22 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 
 ![cluster after its two ECO rounds, commit 35eb1fb](runs/images/cluster_final_4.png)
 
-The design is **not signed off as a whole**. The one `make signoff` from a
-clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave `SIGNOFF PASS`
-for the tile and `SIGNOFF FAIL` for the top on one router marker, and the
-project's flat timing check failed. The current flow (commit 35eb1fb) adds
-a second ECO round and its own drivers at the tiles' test pins. Built stage
-by stage from the earlier build's route stage, its top gives `SIGNOFF PASS`
-with 28 checks (cluster-signoff-7, lock not applicable in that checkout),
-the tile `SIGNOFF PASS` on the current bench, and flat timing misses by
-4.3 ps on one endpoint (runs/cluster-flat-1.rst). No clean `make signoff`
-has run at the current commit.
+The design is **not signed off as a whole**. The one complete `make signoff`
+from a clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave
+`SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top on one router
+marker, and the project's flat timing check failed. The flow of commit
+35eb1fb (attempt 4 against flat timing), built stage by stage from the
+earlier build's route stage, gave `SIGNOFF PASS` for the top with 28
+checks (cluster-signoff-7), the tile `SIGNOFF PASS`, and flat timing 4.3 ps
+short on one endpoint (runs/cluster-flat-1.rst); its columns below are
+from those runs. The current flow (commit fc7e3f6, attempts 5 and 6) gives
+each tile test pin a crossing bound of its own and times the nets that an
+ECO round adds from global routing. Its clean `make signoff`
+(runs/make-signoff-2.rst) gave `SIGNOFF PASS` for the tile with the
+figures below and had reached the top's route stage when this was written;
+its top has no sign-off result yet, and release 1.0 is not made.
 
-| target | limit | one `make signoff`, 39ba8fa | current flow, 35eb1fb | source |
+| target | limit | one `make signoff`, 39ba8fa | attempt 4 flow, 35eb1fb, stage by stage | source |
 |---|---|---|---|---|
 | placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,958 routed (8 x 26,505 + 25,918) | 210,037 at placement, 238,033 routed (8 x 26,505 + 25,993) | stage summaries, runs/index.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks (bench of f58aac9) | runs/make-signoff-1.rst |
@@ -76,15 +80,17 @@ runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
 
 Open, each listed in signoff/pending or below:
 
-- Flat timing (signoff/pending, flat_timing). On the current flow one
+- Flat timing (signoff/pending, flat_timing). On the flow of 35eb1fb one
   endpoint misses by 4.3 ps in capture at SS, from the channel fabric's
   `se_q` (`tclk`) through tile 0's `chan_win_in` to its `mask_q[3]` under
-  the one-clk crossing bound. The top's ECO times these bounds through the
-  tile's view shortened by the tile's insertion delay and by the late
-  derate that the view leaves out, and still reads this path as met. Four
-  ECO attempts are recorded in runs/cluster-flat-1.rst; before them the
-  misses were -53.8 ps (func, capture) and -4.7 ps (shift_star). The
-  tile's views are still written without derates.
+  the one-clk crossing bound. Six ECO attempts are recorded in
+  runs/cluster-flat-1.rst; before them the misses were -53.8 ps (func,
+  capture) and -4.7 ps (shift_star). Attempt 5 (per-pin bounds) read that
+  pin 8.4 ps worse than flat timing instead of 72 ps, but its second
+  round's buffer on a 200 um wire had no parasitics and flat timing fell to
+  -38.1 ps; attempt 6 estimates those nets from global routing, and its
+  flat figures await the top of make-signoff-2. The tile's views are still
+  written without derates.
 - The top's route is not repeated exactly between builds. The clean run's
   ECO route left one M2 spacing marker beside tile 2 where the stage-by-stage
   build had none, so the clean run's top failed sign-off on `routing`. The
