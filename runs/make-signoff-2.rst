@@ -70,4 +70,11 @@ The top's stages up to global routing, from their logs and time files:
                                         no overflow, 25,493 cells
 ==============  ==========  =========  =================================
 
-The route stage started at 14:03 UTC.
+The route stage started at 14:03 UTC. Its router (six threads, about
+19 GB) ended its first pass over the guides with 6,102 markers at 90% and
+its second with 1,289, and was in its third when this record was written
+at 15:30 UTC. The top's ECO rounds, final stage and sign-off, its timing by
+mode and the project's own checks of this run were not reached inside the
+session, and the session's end stops the run. The top of the current flow
+therefore has no sign-off or flat timing figure yet, and attempt 6 none of
+its own.
