@@ -70,11 +70,16 @@ The top's stages up to global routing, from their logs and time files:
                                         no overflow, 25,493 cells
 ==============  ==========  =========  =================================
 
-The route stage started at 14:03 UTC. Its router (six threads, about
-19 GB) ended its first pass over the guides with 6,102 markers at 90% and
-its second with 1,289, and was in its third when this record was written
-at 15:30 UTC. The top's ECO rounds, final stage and sign-off, its timing by
-mode and the project's own checks of this run were not reached inside the
-session, and the session's end stops the run. The top of the current flow
-therefore has no sign-off or flat timing figure yet, and attempt 6 none of
-its own.
+The route stage started at 14:03 UTC and ended at about 15:50 with 3
+router markers, setup +11.6 ps at SS and hold -4.4 ps at FF (flow SDC,
+extraction), tile clock pins 24.3 ps apart at SS. The first ECO round then
+read setup -112.4 ps under the per-pin bounds, gave 115 tile pins their own
+driver, repaired setup to -6.7 ps on one endpoint (tile 7's
+``chan_in[2]``, RSZ-0062) and hold to +8.0 ps at FF with 420 buffers:
+575 cells added, 37 resized, 1,184 nets to route again, the route stage's
+2 marker nets among them. Its route was running at 16:40 UTC, when this
+record was written. The second ECO round, the final stage, sign-off, the
+timing by mode and the project's own checks of this run were not reached
+inside the session, and the session's end stops the run. The top of the
+current flow therefore has no sign-off or flat timing figure yet, and
+attempt 6 none of its own.
