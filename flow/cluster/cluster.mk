@@ -165,11 +165,22 @@ $(CLUSTER_BUILD)/6_eco2.odb: $(CLUSTER_BUILD)/stamps/eco2
 $(eval $(call cluster_stamp,eco2_route,$(CLUSTER_BUILD)/6_eco2.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
 $(CLUSTER_BUILD)/6_eco2_route.odb: $(CLUSTER_BUILD)/stamps/eco2_route
 	$(call cluster_eco_route,2,6_eco2)
-cluster-eco: $(CLUSTER_BUILD)/6_eco2_route.odb
+
+# last markers
+# The nets of any marker that the second round leaves are cleared and
+# routed once more.
+$(CLUSTER_BUILD)/6_eco2_route.spef: $(CLUSTER_BUILD)/6_eco2_route.odb
+$(eval $(call cluster_stamp,marker_route,$(CLUSTER_BUILD)/6_eco2_route.odb $(CLUSTER_BUILD)/6_eco2_route.spef \
+  $(CLUSTER_BACKEND) flow/cluster/marker_route.tcl))
+$(CLUSTER_BUILD)/6_marker_route.odb: $(CLUSTER_BUILD)/stamps/marker_route
+	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) FLOW_THREADS=$(CLUSTER_ECO_THREADS) \
+	  openroad -no_init -exit -threads $(CLUSTER_ECO_THREADS) flow/cluster/marker_route.tcl,6_marker_route)
+	@cat $(CLUSTER_BUILD)/reports/6_marker_route_summary.txt
+cluster-eco: $(CLUSTER_BUILD)/6_marker_route.odb
 
 # fill, final database, DEF, netlist and parasitics
 CLUSTER_SPEF := $(foreach corner,SS TT FF,$(CLUSTER_BUILD)/7_final_$(corner).spef)
-$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_eco2_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
+$(eval $(call cluster_stamp,final,$(CLUSTER_BUILD)/6_marker_route.odb $(CLUSTER_BACKEND) flow/cluster/finish.tcl))
 $(CLUSTER_BUILD)/7_final.odb: $(CLUSTER_BUILD)/stamps/final
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) $(CLUSTER_OPENROAD) flow/cluster/finish.tcl,7_final)
 	@cat $(CLUSTER_BUILD)/reports/7_final_summary.txt

@@ -3,7 +3,7 @@ source flow/cluster/views.tcl
 source flow/cluster/summary.tcl
 
 set build_dir build/cluster
-set source $build_dir/6_eco2_route.odb
+set source $build_dir/6_marker_route.odb
 set stem $build_dir/7_final
 
 # The check of the routed top before its ECO finishes the route stage's
