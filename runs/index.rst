@@ -49,6 +49,9 @@ informational.
  cluster-eco-7       cluster    ECO route 2  1b1ebce    +9.7         not read    +7.9         0       0                     not read
  make-signoff-2      tile       sign-off     fc7e3f6    +2.5         0           +9.6         0       0                     26,505, PASS
  make-signoff-2      cluster    g. route     fc7e3f6    -13.6        -54.5       -0.1         0       n/a                   25,493 own
+ make-signoff-3      tile       sign-off     90a3fc3    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-3      cluster    sign-off     90a3fc3    +9.1         0           +8.0         0       1 router marker       26,249 own, FAIL
+ cluster-marker-1    cluster    sign-off     9e1b3ab    +8.1         0           +8.0         0       0                     26,249 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -96,6 +99,9 @@ second checkout whose build was lost with its machine before its TNS and
 cell count were copied here; attempt 6's second round was built the same
 way and its final figures were never read (cluster-flat-1.rst). Rows
 make-signoff-2 are the clean run at fc7e3f6 (make-signoff-2.rst).
+Rows make-signoff-3 are the clean run at 90a3fc3, and row cluster-marker-1
+the top's sign-off after the marker stage of 9e1b3ab, built on a copy of
+that run's databases (make-signoff-3.rst).
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

@@ -10,44 +10,47 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after its two ECO rounds, commit 35eb1fb](runs/images/cluster_final_4.png)
+![cluster after its two ECO rounds and the marker stage, commit 9e1b3ab](runs/images/cluster_final_5.png)
 
-The design is **not signed off as a whole**. The one complete `make signoff`
-from a clean checkout (commit 39ba8fa, runs/make-signoff-1.rst) gave
-`SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top on one router
-marker, and the project's flat timing check failed. The flow of commit
-35eb1fb (attempt 4 against flat timing), built stage by stage from the
-earlier build's route stage, gave `SIGNOFF PASS` for the top with 28
-checks (cluster-signoff-7), the tile `SIGNOFF PASS`, and flat timing 4.3 ps
-short on one endpoint (runs/cluster-flat-1.rst); its columns below are
-from those runs. The current flow (commit fc7e3f6, attempts 5 and 6) gives
-each tile test pin a crossing bound of its own and times the nets that an
-ECO round adds from global routing. Its clean `make signoff`
-(runs/make-signoff-2.rst) gave `SIGNOFF PASS` for the tile with the
-figures below and had reached the top's route stage when this was written;
-its top has no sign-off result yet, and release 1.0 is not made.
+The design is **not signed off as a whole**. The latest complete `make
+signoff` from a clean checkout (commit 90a3fc3, the flow of fc7e3f6,
+runs/make-signoff-3.rst) gave `SIGNOFF PASS` for the tile and `SIGNOFF
+FAIL` for the top on one router marker (27 checks passed, `routing`
+failed), and the project's flat timing check failed by 24.3 ps in capture.
+The same run's four-state reset check, clamp simulation, scan shift and
+floorplan check passed. Commit 9e1b3ab adds a stage that clears and routes
+again the nets of any marker that the last ECO round leaves; built on a
+copy of that run's databases it left no marker, and the top's sign-off on
+it is in the second column. That is a build stage by stage, so release 1.0
+is not made until a clean `make signoff` of the current flow passes at
+both levels.
 
-| target | limit | one `make signoff`, 39ba8fa | attempt 4 flow, 35eb1fb, stage by stage | source |
+| target | limit | one `make signoff`, 90a3fc3 | marker stage on its databases, 9e1b3ab | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 237,958 routed (8 x 26,505 + 25,918) | 210,037 at placement, 238,033 routed (8 x 26,505 + 25,993) | stage summaries, runs/index.rst |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks (bench of f58aac9) | runs/make-signoff-1.rst |
-| tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
-| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 28 checks | runs/make-signoff-1.rst, runs/cluster-flat-1.rst |
-| cluster setup at SS, all modes | slack >= 0 | +4.2 ps | +11.9 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +6.5 ps (FF) | +7.1 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -54.2 ps (func, capture), -28.0 ps (shift_star); hold +6.5 ps | setup -4.3 ps (capture, one endpoint), +4.3 ps or more elsewhere; hold +7.1 ps | make flat-timing |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.37% top, 12.36% in all | 13.82% tile, 0.61% top, 12.38% in all | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.95%, VSS 2.12% | make ir-drop |
-| top's share of the drop at workload power | <= 1.6% | 1.58% | 1.56% | cluster sign-off (ir) |
-| tile's share of the drop at workload power | <= 0.8% | 0.43% | 0.43% | tile sign-off (ir) |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,289 routed (8 x 26,505 + 26,249) | 238,289 routed, the same netlist | stage summaries, runs/index.rst |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | the run's tile | runs/make-signoff-3.rst |
+| tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | the run's tile | tile sign-off |
+| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks (lock among them) | cluster sign-off |
+| cluster setup at SS, all modes | slack >= 0 | +9.1 ps | +8.1 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +8.0 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -24.3 ps (capture at SS, one endpoint), func and tiles_off +4.3 ps, shift_star +28.8 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | not run | make flat-timing |
+| SLVT share of cells | <= 32% | not read when this was written | the same netlists | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | not read when this was written | not run | make ir-drop |
+| top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO; VSS 1.25%, VDD_C 1.07%) | 1.57%, the same | cluster sign-off (ir) |
+| tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS; VDD_C 0.37%) | the run's tile | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass | pass | make clamp-sim |
-| four-state reset check | no unknown control output | pass | pass | make xstate-netlist |
-| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
+| clamp simulation | no unknown past a clamp | pass, 336 clamps, 128 results over 2 power-ups | the same netlists | make clamp-sim |
+| four-state reset check | no unknown control output | pass, 1,599 clk edges | the same netlists | make xstate-netlist |
+| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | the same netlists | make scan-shift |
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
 | coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% | cluster sign-off |
-| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock at SS | clock slew <= 60 ps at TT, port registers in the window | clock slew 37.4 ps, mean insertion 614.7 ps | clock slew 37.3 ps, port skew 45.1 ps, mean insertion 613.5 ps | cluster sign-off (clocks) |
+| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster) | cluster and tile sign-off |
+| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.7 ps, port skew 42.2 ps (clk), tile clock pins 20.4 ps apart at SS | clock slew 37.7 ps, port skew 42.1 ps (clk), tile clock pins 20.4 ps apart at SS | cluster sign-off (clocks), final stage summary |
+
+The best flat figure of any flow stays that of commit 35eb1fb (attempt 4,
+built stage by stage): setup -4.3 ps on one endpoint in capture, +4.3 ps or
+more elsewhere, hold +7.1 ps (runs/cluster-flat-1.rst); its top passed
+sign-off with 28 checks (cluster-signoff-7).
 
 ## Status
 
@@ -85,17 +88,24 @@ Open, each listed in signoff/pending or below:
   `se_q` (`tclk`) through tile 0's `chan_win_in` to its `mask_q[3]` under
   the one-clk crossing bound. Six ECO attempts are recorded in
   runs/cluster-flat-1.rst; before them the misses were -53.8 ps (func,
-  capture) and -4.7 ps (shift_star). Attempt 5 (per-pin bounds) read that
-  pin 8.4 ps worse than flat timing instead of 72 ps, but its second
-  round's buffer on a 200 um wire had no parasitics and flat timing fell to
-  -38.1 ps; attempt 6 estimates those nets from global routing, and its
-  flat figures await the top of make-signoff-2. The tile's views are still
-  written without derates.
-- The top's route is not repeated exactly between builds. The clean run's
-  ECO route left one M2 spacing marker beside tile 2 where the stage-by-stage
-  build had none, so the clean run's top failed sign-off on `routing`. The
-  current flow's second ECO round routes the first round's marker nets
-  again, but no clean run has tried it, so release 1.0 is not made.
+  capture) and -4.7 ps (shift_star). Attempt 5 (per-pin bounds) fell to
+  -38.1 ps on a buffer timed without its wire, and attempt 6, the current
+  flow, which estimates those wires from global routing, gave -24.3 ps at
+  the same endpoint in make-signoff-3. In capture that window input reaches
+  `mask_q` only through an enable that also needs the tile's `test_se`,
+  which is low for every clk pulse, so the next step is a written proof of
+  that path from the test sequence rather than another repair. The tile's
+  views are still written without derates.
+- The top's route is not repeated exactly between builds, and the last ECO
+  round can leave a marker of its own. Two clean runs (make-signoff-1 and
+  make-signoff-3) ended with one M2 spacing marker at tile 2's west edge
+  and failed sign-off on `routing`. The marker stage of commit 9e1b3ab
+  routes such nets again and cleared it on make-signoff-3's databases, but
+  no clean run of that commit has been made.
+- The first ECO round's router stops with DRT-1231 on pins of the skew
+  spine that the round did not touch (`slice_q[43]/SI` and `slice_q[21]/D`
+  in make-signoff-3). The make rule clears the net and starts again, at up
+  to three attempts, and each attempt costs about 28 minutes.
 - Flow timing against sign-off: repair and the ECO time one superset SDC,
   because the sign-off installation's `sdc.tcl` refuses a second input delay
   with a reference pin on a port, so its mode files cannot be loaded as
@@ -135,10 +145,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 3c4afe8 ran it in 9.3 minutes, with an ECO run of the top beside it |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 90a3fc3 ran it in 9.4 minutes with an empty HOME, beside the tile's route stage of a `make signoff` |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
-| `make signoff` | both levels to GDS with the top's two ECO rounds, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; every step runs after a failing one, and the run ends with a table of stage times (about 4 hours; outside CI) |
+| `make signoff` | both levels to GDS with the top's two ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; every step runs after a failing one, and the run ends with a table of stage times (about 5 hours; outside CI) |
 | `make cluster-pre-eco` | the top's routed database finished and signed off in build/cluster/pre_eco, while its ECO runs |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, netlists, SPEF, SDC, UPF, the tile's LEF and Liberty, and the cluster's LEF and Liberty |
 
