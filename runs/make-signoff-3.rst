@@ -30,8 +30,8 @@ Results
  scan shift                PASS: tile, daisy through 8 tiles, top
  flat timing               FAIL: setup -24.3 ps in capture at SS (one
                            endpoint); hold +8.0 ps
- SLVT share                not finished when this was written
- IR drop at 1.25 times     not finished when this was written
+ SLVT share                PASS: 13.82% tile, 0.46% top, 12.35% in all
+ IR drop at 1.25 times     PASS: VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11%
 ========================  =================================================
 
 The lock check was not applicable in the clone, which has no lock folder
@@ -148,9 +148,14 @@ The stages add up to 5.02 h, of which the two stopped attempts of the first
 round's route are 0.94 h. The peak on the machine was 35.5 GB (sysmem.log,
 at 22:03, while the marker stage's router ran beside the run's sign-off).
 
-At 23:20 UTC, 5 h 40 min after the start, the run's own checks were still
-running (flat timing's comparison of flat and view slack at the tile
-pins, then the SLVT share and the IR drop over both levels).
+The run ended at 23:19 UTC, 5 h 38 min after its start, with exit status 2
+(the top's sign-off and flat timing failed). The IR maps of both levels at
+1.25 times the workload power are in images/ir_tile_VDD_C_3.png,
+ir_tile_VSS_3.png, ir_cluster_VDD_AO_3.png, ir_cluster_VSS_3.png (from
+``signoff``'s ir reports) and ir_cluster_VDD_C_3.png (the project's own
+OpenROAD analysis, which matched ``signoff`` at the eight tiles to 0.000 mV).
+The comparison of flat and view slack at the tile pins is not part of
+``make signoff`` and was not run.
 
 Flat timing
 -----------
@@ -162,7 +167,7 @@ Flat timing
  capture        -24.3         +8.0
  shift_star     +28.8         +8.0
  shift_daisy    +83.2         +8.0
- tiles_off      +4.3          not read
+ tiles_off      +4.3          +8.0
 =============  ============  ==========
 
 The one failing endpoint is that of attempts 4 and 5, tile 0's

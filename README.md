@@ -17,8 +17,9 @@ signoff` from a clean checkout (commit 90a3fc3, the flow of fc7e3f6,
 runs/make-signoff-3.rst) gave `SIGNOFF PASS` for the tile and `SIGNOFF
 FAIL` for the top on one router marker (27 checks passed, `routing`
 failed), and the project's flat timing check failed by 24.3 ps in capture.
-The same run's four-state reset check, clamp simulation, scan shift and
-floorplan check passed. Commit 9e1b3ab adds a stage that clears and routes
+The same run's four-state reset check, clamp simulation, scan shift,
+floorplan check, SLVT share and IR drop over both levels passed. It took
+5 h 38 min. Commit 9e1b3ab adds a stage that clears and routes
 again the nets of any marker that the last ECO round leaves; built on a
 copy of that run's databases it left no marker, and the top's sign-off on
 it is in the second column. That is a build stage by stage, so release 1.0
@@ -34,8 +35,8 @@ both levels.
 | cluster setup at SS, all modes | slack >= 0 | +9.1 ps | +8.1 ps | cluster sign-off |
 | cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +8.0 ps (FF) | cluster sign-off |
 | flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -24.3 ps (capture at SS, one endpoint), func and tiles_off +4.3 ps, shift_star +28.8 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | not run | make flat-timing |
-| SLVT share of cells | <= 32% | not read when this was written | the same netlists | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | not read when this was written | not run | make ir-drop |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.46% top, 12.35% in all | the same netlists | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | not run | make ir-drop |
 | top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO; VSS 1.25%, VDD_C 1.07%) | 1.57%, the same | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS; VDD_C 0.37%) | the run's tile | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
