@@ -80,7 +80,11 @@ each seen to fail on a bad input (runs/checks.rst). The rebuild of the top
 closed every miss of its first sign-off run, and the top passed sign-off
 stage by stage at commit 82487f7. The clean run showed that `make signoff`
 runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
-(stage times in runs/make-signoff-1.rst).
+(stage times in runs/make-signoff-1.rst). The current flow, with its second
+ECO round, took 5 h 38 min in make-signoff-3, 57 minutes of it in two
+router attempts that stopped on DRT-1231, and its largest process held
+19 GB. `make handoff` ran on the databases of the marker stage (commit
+9e1b3ab) and wrote every hand-off view of both levels.
 
 Open, each listed in signoff/pending or below:
 
