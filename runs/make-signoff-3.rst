@@ -175,3 +175,17 @@ The one failing endpoint is that of attempts 4 and 5, tile 0's
 (data arrival 931.5 ps against 907.2 ps required). Attempt 6 therefore ends
 between attempt 4 (-4.3 ps) and attempt 5 (-38.1 ps), and the pending row
 keeps attempt 4's figure as the best.
+
+In capture the tile's window input reaches ``mask_q`` only through the
+enable ``step = test_mode & test_se & chan_win_in``, and the test clock
+controller passes clk pulses to the tiles only after ``test_se`` has
+fallen (its launch pulse comes five clk periods after the fall, and the
+``test_se`` net is bounded by 3.6 ns). As a diagnosis, a copy of
+checks/flat_timing/flat_timing.tcl outside the repository, with
+``set_case_analysis 0`` on the eight tiles' ``test_se`` pins added after the
+mode's SDC, timed this run's capture mode at SS: setup +4.3 ps (the func
+mode's figure), hold +18.0 ps. Every capture miss therefore needs the tile's
+``test_se`` high at a clk pulse, which the test sequence excludes. A
+timing exception on these paths would need that argument written as a
+proof with a testbench assertion, and a form that both flat timing and the
+tile's view can carry; neither was made here, so the miss stands.
