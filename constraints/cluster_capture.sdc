@@ -13,6 +13,13 @@ set_case_analysis 0 [get_pins {u_clock_ctrl.u_core_mux.u_select_inv/A u_clock_ct
 # checks, so the scan-enable net is bounded by 3.6 ns and not by one period.
 set_max_delay 3600 -from [get_ports test_se]
 
+# tclk is stopped low before test_se falls and stays stopped until it rises
+# again, which the testbench asserts, so data launched on tclk is steady for
+# the same five clk periods before the launch pulse. Every such path into the
+# core enters a tile at its channel or window pins.
+set_max_delay 3600 -ignore_clock_latency -from [get_clocks tclk] \
+  -through [get_pins {g_tile*/chan_in[*] g_tile*/chan_win_in}] -to [get_clocks clk]
+
 # ports without a budget in this mode
 # The tester holds the operand, result, channel and apb ports through a
 # capture, and pwr_req is read by the regulator asynchronously, so each is

@@ -307,8 +307,10 @@ synchronizer on ``clk`` sees the fall, and the test clock controller
 releases exactly two ``clk`` pulses (launch and capture) at the fourth and
 fifth ``clk`` edges after the synchronizer's output falls. ``test_se``
 therefore has at least five ``clk`` periods (4.5 ns) to settle, and the
-constraints bound it by 3.6 ns. It is raised again only after the capture
-pulse.
+constraints bound it by 3.6 ns. The channel and window paths from the
+fabric's ``tclk`` registers into the tiles get the same bound in capture
+mode, because ``tclk`` stays stopped from before the fall until ``test_se``
+rises again. It is raised again only after the capture pulse.
 
 Each tile holds a decompressor feeding 64 internal chains through a phase
 shifter, a per-chain mask, an XOR compactor to four bits and a comparator

@@ -74,7 +74,11 @@ mode, tclk in test mode while ``test_se`` is high, and two clk pulses after
 two-stage synchronizer has seen ``test_se`` low, so the scan enable has at
 least five clk periods (4.5 ns) to settle. The constraints bound the scan
 enable by 3.6 ns in capture mode, and an assertion in the controller checks
-the gap in every bench run that captures. pclk is asynchronous to both.
+the gap in every bench run that captures. tclk is stopped low before
+``test_se`` falls and stays stopped until it rises again, which the
+testbench asserts, so data launched on tclk into the tiles' channel and
+window pins gets the same 3.6 ns bound in capture mode in place of one clk
+period. pclk is asynchronous to both.
 Uncertainty is 27 ps for setup and 8 ps for hold on every clock.
 
 Each clock domain has its own reset, asserted asynchronously and released

@@ -87,6 +87,14 @@ completing ``pclk`` edge, the trst run failed with ``BENCH FAIL at 974.990 ns
 (clk edge 1073): TEST was written in test mode with test_se low``, ahead of
 the test clock controller's own assertion on the launch gap.
 
+The testbench also checks that ``tclk`` stays stopped in test mode while
+``test_se`` is low, which the capture mode's bound on paths from ``tclk``
+registers into the tiles rests on. A copy of the bench with ``tclk``
+restarted right after ``test_se`` falls in ``drop_scan_enable`` failed the
+star run with ``BENCH FAIL at 1316.514 ns (clk edge 1448): tclk rose in test
+mode with test_se low`` (``signoff run --only bench`` of that copy, star run
+only).
+
 On the placed top of commit 792e8d6, with the clamp enable held during
 shift and the tile's final netlist, ``make scan-shift-top`` passes: eight
 chains of 775 and 776 flops, 1,578 shift edges, every chain's bits at

@@ -528,6 +528,15 @@ module ct_cluster_tb;
     end
   end
 
+  // tclk stopped in capture
+  // The capture constraints give paths from tclk registers into the core
+  // the same five clk periods as the scan-enable net, because tclk is
+  // stopped low from before test_se falls until it rises again.
+  always @(posedge tclk) begin
+    if (test_mode === 1'b1 && test_se !== 1'b1)
+      fail("tclk rose in test mode with test_se low");
+  end
+
   always @(posedge pwr_req) begin
     if (power_checks) begin
       if (pwr_good)
