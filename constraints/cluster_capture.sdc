@@ -14,10 +14,12 @@ set_case_analysis 0 [get_pins {u_clock_ctrl.u_core_mux.u_select_inv/A u_clock_ct
 set_max_delay 3600 -from [get_ports test_se]
 
 # tclk is stopped low before test_se falls and stays stopped until it rises
-# again, which the testbench asserts, so data launched on tclk is steady for
-# the same five clk periods before the launch pulse. Every such path into the
-# core enters a tile at its channel or window pins.
-set_max_delay 3600 -ignore_clock_latency -from [get_clocks tclk] \
+# again, which the testbench asserts, so the fabric's registers on tclk are
+# steady for the same five clk periods before the launch pulse. Every path
+# from tclk into the core starts at one of them and enters a tile at its
+# channel or window pins.
+set_max_delay 3600 -ignore_clock_latency \
+  -from [get_cells {u_channel_fabric.chan_q* u_channel_fabric.se_q* u_channel_fabric.window_q*}] \
   -through [get_pins {g_tile*/chan_in[*] g_tile*/chan_win_in}] -to [get_clocks clk]
 
 # ports without a budget in this mode
