@@ -5,7 +5,7 @@ export FLOW_THREADS
 # every tool run of the flows writes its wall time and peak memory beside its log
 STAGE_TIME := /usr/bin/time -f "%e %M" -o
 
-.PHONY: all ci lock function-tile function-cluster ir-drop signoff handoff clean
+.PHONY: all ci lock function-tile function-cluster ir-drop signoff final-checks handoff clean
 
 all: tile-place cluster-place
 
@@ -45,17 +45,26 @@ ir-drop:
 # and the project's own checks on the final netlists
 FINAL_NETLISTS := CLUSTER_NETLIST=build/cluster/7_final.v TILE_NETLIST=build/tile/7_final.v
 # A failing step does not stop the later ones, so that one run reports every
-# miss and the stage times; the target fails if any step failed.
+# miss and the stage times; the target fails if any step failed. The tile's
+# sign-off runs beside the top's flow, and the own checks beside the top's
+# sign-off, each pair in one make so that no stamp is written twice at once.
 signoff:
 	status=0; \
-	$(MAKE) tile-signoff || status=1; \
-	$(MAKE) -j 5 cluster-modes || status=1; \
-	$(MAKE) cluster-signoff || status=1; \
-	$(MAKE) cluster-check || status=1; \
-	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS) || status=1; \
-	$(MAKE) -k scan-shift flat-timing slvt-share ir-drop || status=1; \
+	$(MAKE) -j 6 -k tile-signoff cluster-modes || status=1; \
+	$(MAKE) -j 2 -k cluster-signoff final-checks || status=1; \
+	$(MAKE) ir-drop || status=1; \
 	python3 flow/stage_times.py build/tile/logs build/cluster/logs > build/stage_times.rst || status=1; \
 	cat build/stage_times.rst; \
+	exit $$status
+
+# the project's own checks on the final netlists, which depend on the same
+# files as the top's sign-off, so that the stamps are settled before either
+# starts
+final-checks: build/cluster/7_final.odb build/cluster/7_final.gds
+	status=0; \
+	$(MAKE) cluster-check || status=1; \
+	$(MAKE) -k xstate-netlist clamp-sim $(FINAL_NETLISTS) || status=1; \
+	$(MAKE) -k scan-shift flat-timing slvt-share || status=1; \
 	exit $$status
 
 # hand-off views of both levels
