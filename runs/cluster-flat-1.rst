@@ -199,3 +199,65 @@ On attempt 3, ``make cluster-modes`` times the same database in each sign-off mo
 that mode's own SDC, one session each. It agrees with sign-off to 0.1 ps in
 capture and both shift modes, and reads func 2.5 ps low at SS setup (+9.3
 against +11.8 ps) and 1.8 ps high at FF hold (+7.9 against +6.1 ps).
+
+Attempt 7: the capture bound from the test sequence
+---------------------------------------------------
+
+Every capture miss of attempts 3 to 6 is a path from a register of the
+channel fabric, which runs on ``tclk``, into a tile's channel or window pin,
+timed under the one-period bound between ``tclk`` and ``clk`` of the clock
+file. That bound serves the func mode, in which the fabric and the core run
+together. In capture it is pessimistic. The interface specification (Test)
+stops ``tclk`` low before ``test_se`` falls and keeps it stopped until
+``test_se`` rises again, and the launch pulse comes at least five clk
+periods after the fall. Data launched by the fabric is therefore steady for
+the same 4.5 ns before the launch pulse as the scan enable, which the
+capture mode already bounds by 3.6 ns. Attempt 7 (commits e83df9a and
+75edd61) gives these paths the same 3.6 ns bound in the capture mode file
+only; the flow keeps the one-period bound. The testbench asserts that
+``tclk`` does not rise in test mode while ``test_se`` is low, and a bench
+copy that restarts ``tclk`` in capture fails on it (checks.rst).
+
+A flat session of make-signoff-3's capture mode at SS listed every path from
+``tclk`` to ``clk`` with ``find_timing_paths``: 1,912 endpoints, all inside
+the tiles (848 in the test logic, 1,024 clock-gate enables in the lanes and
+40 in the tile's own gates). Each of them also passes a tile's
+``chan_in`` or ``chan_win_in`` pin, since with the bound on those 72 pins
+the least slack of the 1,912 rose to 2,666.7 ps. In the top's view the same
+query gives the 72 tile pins as endpoints. The first form of the bound,
+``-from [get_clocks tclk] -through`` the tile pins ``-to [get_clocks clk]``,
+was applied by the timer (2,880.9 ps at tile 0's ``chan_win_in`` in the
+view), but sign-off's exception audit found no path for it: its path query
+returns none when a clock is given at both ends together with a through
+list, and the check failed (``1 of 51 exceptions match no path in any
+mode``). The bound therefore starts at the ten fabric registers that drive
+those pins (``chan_q``, ``se_q`` and ``window_q``), for which the same query
+returns all 72 endpoints.
+
+Built on make-signoff-3's databases after the marker stage (the main
+checkout's build of commit 9e1b3ab), ``make signoff`` at commit 28cc1ff
+found every flow stage current by content and ran only the tile's sign-off,
+the top's timing by mode, its floorplan check, its sign-off and the own
+checks, in 55 minutes. It exited 0:
+
+=======================  ===========================  ===========================
+ check                    make-signoff-3 (90a3fc3)     stage by stage, 28cc1ff
+=======================  ===========================  ===========================
+ tile sign-off            PASS, 26 checks              PASS, 27 checks (lock too)
+ top sign-off             FAIL on 1 router marker      PASS, 29 checks, setup
+                                                      +8.1 ps, hold +8.0 ps
+ flat, capture at SS      -24.3 ps                     +4.3 ps
+ flat, other modes, SS    func and tiles_off +4.3,     the same, shift_star
+                          shift_star +28.8,            +28.7
+                          shift_daisy +83.2
+ flat hold at FF          +8.0 ps                      +8.0 ps
+ SLVT, IR drop            13.82%; 1.79, 1.96, 2.11%    the same
+ clamp, four-state, scan  PASS                         PASS
+=======================  ===========================  ===========================
+
+Sign-off recorded the new exception (``exceptions`` 51, ``excepted_endpoints``
+89,119 in runs/signoff.csv). This is a build stage by stage, not a clean
+run of commit 28cc1ff: its flow stages were made by make-signoff-3 and the
+marker stage. The flow reads neither the capture mode file nor the
+testbench, so a clean run differs from it only where the top's route is not
+repeated exactly.

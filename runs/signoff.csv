@@ -5,8 +5,8 @@ cluster,bench_workload_start_ns,690
 cluster,cell_area_um2,4222.37
 cluster,core_area_um2,75406.4
 cluster,die_area_um2,76267.2
-cluster,excepted_endpoints,89047
-cluster,exceptions,50
+cluster,excepted_endpoints,89119
+cluster,exceptions,51
 cluster,hold_slack_ns,0.007985
 cluster,max_delays_ns,18.509
 cluster,period_ns,0.909
