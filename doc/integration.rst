@@ -41,6 +41,12 @@ cited by the short names of these run records:
        databases
      - e826337
      - flat timing fails
+   * - signoff 28cc1ff
+     - Cluster: the top's ECO against flat timing, attempt 7 (``make
+       signoff`` of 28cc1ff on the databases of make-signoff-3 after the
+       marker stage, sign-off and own checks only)
+     - 28cc1ff
+     - SIGNOFF PASS at both levels, own checks pass
 
 Placement
 ---------
@@ -236,25 +242,24 @@ every clock.
 The chip's registers that meet the operand and result ports should see
 their clock at the top's mean arrival, so that the budgets hold as written.
 The block's Liberty view carries the insertion delay in its arcs. The
-figures below are from the signed-off final database (commit e826337,
-runs/cluster-signoff-2.rst) with its extraction. The flow's figures give
-early and late arrivals midway, and the sign-off run gives the mean over the
-top's registers:
+figures below are from the final database of signoff 28cc1ff with its
+extraction. The final stage's summary gives the ranges, and the sign-off
+run gives the mean over the top's registers:
 
 =====================================  ================  ================
  clk insertion delay (ps)               SS                FF
 =====================================  ================  ================
- pin to the top's registers, mean       610.6             371.9
- pin to the top's registers, range      601.9 to 682.2    366.7 to 413.1
- pin to the tile clock pins             407.1 to 414.6    247.0 to 254.9
- spread over the eight tile pins        7.5               8.0
+ pin to the top's registers, mean       615.3             374.9
+ pin to the top's registers, range      604.7 to 694.3    366.4 to 423.0
+ pin to the tile clock pins             409.4 to 429.9    249.2 to 268.3
+ spread over the eight tile pins        20.4              19.1
  tile pin to the tile's registers       227.2             133.8
- top's registers against the tiles'     0.7               3.7
+ top's registers against the tiles'     -2.3              0.0
 =====================================  ================  ================
 
-Every register on a ``clk`` port path lies within 44.4 ps of the mean at SS
+Every register on a ``clk`` port path lies within 42.1 ps of the mean at SS
 (window 45.45 ps, 5% of the period). The sign-off run gives the mean
-insertion of ``tclk`` as 546.5 ps at SS and 329.9 ps at FF in func, and of
+insertion of ``tclk`` as 546.6 ps at SS and 330.2 ps at FF in func, and of
 ``pclk`` as 67.0 ps and 41.4 ps.
 
 Resets
@@ -454,25 +459,28 @@ the mode files.
 Tile view against flat timing
 -----------------------------
 
-The signed-off top (commit e826337) was timed with every tile flat (netlist
-and SPEF) and through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and
-capture, setup at SS and hold at FF, and the slack compared at every tile
-port (checks/flat_timing/boundary.tcl, own checks). A difference over 5 ps
-fails. Only the 256 partial sums out of tile 7 agree at setup, within
-3.0 ps. The worst pins of each class, in ps:
+The top of signoff 28cc1ff was timed with every tile flat (netlist and SPEF)
+and through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and capture,
+setup at SS and hold at FF, and the slack compared at every tile port
+(checks/flat_timing/boundary.tcl, which is not part of ``make signoff`` and
+was run separately on that build). A difference over 5 ps fails. Only the 256
+partial sums out of tile 7 agree at setup, within 3.0 ps. The worst pins of
+each class, in ps:
 
 ==============================================  ===============  ========  =========  ============  =========
  path, at the pin                                check            flat      Liberty    difference    edge
 ==============================================  ===============  ========  =========  ============  =========
- fabric (tclk) to tile 1 ``chan_in[2]``          func, SS         -53.8     +217.6     -271.4        270
- spine to tile 0 ``act_valid``                   func, SS         +114.0    +187.4     -73.5         326
- spine to tile 1 ``wt_data[12]``                 func, SS         +79.3     +150.3     -71.0         244
- tile 3 to tile 4 ``psum_in[201]``               func, SS         +379.5    +414.1     -34.6         28
- tile 7 ``rst_n``                                func, SS         +295.5    +339.0     -43.5         221
- tile 7 ``psum_out[133]`` to output queue        func, SS         +550.8    +553.8     -3.0          9
- tile 3 to tile 4 ``psum_in[127]``               func, FF hold    +66.3     +82.7      -16.3         9
- tile 7 ``psum_out[186]`` to output queue        func, FF hold    +15.5     +23.9      -8.4          5
- spine to tile 1 ``wt_we``                       capture, SS      +159.2    +145.5     +13.7         146
+ fabric (tclk) to tile 1 ``chan_in[0]``          func, SS         +9.0      +232.4     -223.4        25
+ spine to tile 1 ``wt_data[11]``                 func, SS         +108.3    +196.1     -87.8         379
+ spine to tile 1 ``wt_we``                       func, SS         +110.3    +155.5     -45.2         136
+ tile 3 to tile 4 ``psum_in[201]``               func, SS         +375.0    +409.6     -34.6         28
+ tile 0 ``rst_n``                                func, SS         +277.1    +303.5     -26.4         19
+ tile 7 ``psum_out[133]`` to output queue        func, SS         +549.0    +551.9     -2.9          9
+ tile 3 to tile 4 ``psum_in[127]``               func, FF hold    +69.8     +86.1      -16.3         9
+ tile 7 ``psum_out[186]`` to output queue        func, FF hold    +17.6     +26.1      -8.4          5
+ APB to tile 0 ``test_mask_load``                capture, SS      +80.4     +282.9     -202.6        13
+ spine to tile 0 ``wt_we``                       capture, SS      +233.2    +195.4     +37.9         76
+ tile 0 ``chan_out[7]`` to the fabric            capture, SS      +186.1    +75.1      +111.0        12
 ==============================================  ===============  ========  =========  ============  =========
 
 The causes, traced on the first build (clock trace, 127c2af), still hold:
@@ -488,9 +496,9 @@ The causes, traced on the first build (clock trace, 127c2af), still hold:
    a block's input edges.
 #. A bound with ``-ignore_clock_latency`` into a tile (the crossings between
    ``clk``, ``tclk`` and ``pclk``) loses the tile's clock insertion in the
-   flat view only, so through the view the top gains about 230 ps. The flat
-   figure holds: tile 1's ``chan_in[2]`` misses its 909 ps bound by
-   53.8 ps, and the project's flat timing check fails on it.
+   flat view only, so through the view the top gains about 200 to 230 ps.
+   The flat figure holds: tile 1's ``chan_in[0]`` keeps 9.0 ps of its
+   909 ps bound in func, where the view reads 232.4 ps.
 #. Each view has one clock-to-output table, the late one, which also serves
    early paths, so hold out of tile 7 and between tiles reads 8 to 16 ps
    better through the view at FF.
@@ -500,11 +508,12 @@ The causes, traced on the first build (clock trace, 127c2af), still hold:
    timing check therefore takes the reference over the top's registers, as
    sign-off does, and then reads sign-off's port slacks.
 #. In capture the view covers ``test_mode`` free, while the flat session
-   holds it at 1, so ``wt_we`` reads about 14 ps worse through the view.
-   This errs on the safe side.
+   holds it at 1, so ``wt_we`` reads up to 38 ps worse through the view.
+   This errs on the safe side, as do the tiles' channel outputs in capture,
+   up to 111 ps worse through the view, whose cause was not traced.
 
-The view is therefore optimistic at tile inputs, by about 70 ps at SS where
-the top drives a slow edge, by about 30 ps between tiles for want of the
+The view is therefore optimistic at tile inputs, by up to 88 ps at SS where
+the top drives a slow edge, by about 30 to 35 ps between tiles for want of the
 derate, and at hold by 8 to 16 ps at FF. Paths across the tile boundary are
 judged flat by the project's check, and the crossings into the tiles must
 meet their bounds there. The cluster's ports meet the top's own registers,
@@ -531,5 +540,7 @@ and tile 7's ``chan_in`` pins as failing where flat timing passes; the
 per-pin bound read the first of these 8.4 ps worse than flat timing, most
 of it from the 60 ps edge that the depth assumes (runs/cluster-flat-1.rst,
 attempts 5 and 6). The figures of flat timing on the current flow are in
-the README and in make-signoff-2.rst. The table above is from e826337,
-before these changes.
+the README. Attempt 7 (commits e83df9a and 75edd61) left the ECO as it
+was and bounds the paths from the fabric's ``tclk`` registers into the
+tiles in capture by the 3.6 ns of the test sequence, after which flat
+timing passes in every mode (signoff 28cc1ff).
