@@ -12,46 +12,45 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 
 ![cluster after its two ECO rounds and the marker stage, commit 9e1b3ab](runs/images/cluster_final_5.png)
 
-The design is **not signed off as a whole**. The latest complete `make
-signoff` from a clean checkout (commit 90a3fc3, the flow of fc7e3f6,
-runs/make-signoff-3.rst) gave `SIGNOFF PASS` for the tile and `SIGNOFF
-FAIL` for the top on one router marker (27 checks passed, `routing`
-failed), and the project's flat timing check failed by 24.3 ps in capture.
-The same run's four-state reset check, clamp simulation, scan shift,
-floorplan check, SLVT share and IR drop over both levels passed. It took
-5 h 38 min. Commit 9e1b3ab adds a stage that clears and routes
-again the nets of any marker that the last ECO round leaves; built on a
-copy of that run's databases it left no marker, and the top's sign-off on
-it is in the second column. That is a build stage by stage, so release 1.0
-is not made until a clean `make signoff` of the current flow passes at
-both levels.
+The design is **not signed off as a whole**, because no clean `make
+signoff` of the current commit has been made. The latest complete one
+(commit 90a3fc3, the flow of fc7e3f6, runs/make-signoff-3.rst) gave
+`SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top on one router
+marker (27 checks passed, `routing` failed), and the project's flat timing
+check failed by 24.3 ps in capture. Its four-state reset check, clamp
+simulation, scan shift, floorplan check, SLVT share and IR drop over both
+levels passed. Since then, commit 9e1b3ab added a stage that routes again
+the nets of any marker that the last ECO round leaves, and commits e83df9a
+and 75edd61 bound the paths from the channel fabric's `tclk` registers into
+the tiles in capture by the 3.6 ns that the test sequence gives them
+(runs/cluster-flat-1.rst, attempt 7). Built on that run's databases, the
+marker stage left no marker, and `make signoff` of commit 28cc1ff, which
+found every flow stage current and reran only the sign-off and the checks,
+exited 0 with `SIGNOFF PASS` at both levels and every own check passing
+(second column). That is a build stage by stage, so release 1.0 waits for
+a clean `make signoff` that passes at both levels.
 
-| target | limit | one `make signoff`, 90a3fc3 | marker stage on its databases, 9e1b3ab | source |
+| target | limit | one `make signoff`, 90a3fc3 | `make signoff` of 28cc1ff on its databases after the marker stage | source |
 |---|---|---|---|---|
 | placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,289 routed (8 x 26,505 + 26,249) | 238,289 routed, the same netlist | stage summaries, runs/index.rst |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | the run's tile | runs/make-signoff-3.rst |
-| tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | the run's tile | tile sign-off |
-| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks (lock among them) | cluster sign-off |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks | tile sign-off |
+| tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
+| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks | cluster sign-off |
 | cluster setup at SS, all modes | slack >= 0 | +9.1 ps | +8.1 ps | cluster sign-off |
 | cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +8.0 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -24.3 ps (capture at SS, one endpoint), func and tiles_off +4.3 ps, shift_star +28.8 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | not run | make flat-timing |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.46% top, 12.35% in all | the same netlists | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | not run | make ir-drop |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -24.3 ps (capture at SS, one endpoint), func and tiles_off +4.3 ps, shift_star +28.8 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | setup +4.3 ps (capture, func, tiles_off at SS), shift_star +28.7 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | make flat-timing |
+| SLVT share of cells | <= 32% | 13.82% tile, 0.46% top, 12.35% in all | 13.82% at most | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | make ir-drop |
 | top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO; VSS 1.25%, VDD_C 1.07%) | 1.57%, the same | cluster sign-off (ir) |
-| tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS; VDD_C 0.37%) | the run's tile | tile sign-off (ir) |
+| tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS; VDD_C 0.37%) | 0.43% | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass, 336 clamps, 128 results over 2 power-ups | the same netlists | make clamp-sim |
-| four-state reset check | no unknown control output | pass, 1,599 clk edges | the same netlists | make xstate-netlist |
-| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | the same netlists | make scan-shift |
+| clamp simulation | no unknown past a clamp | pass, 336 clamps, 128 results over 2 power-ups | pass | make clamp-sim |
+| four-state reset check | no unknown control output | pass, 1,599 clk edges | pass | make xstate-netlist |
+| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
-| coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% | cluster sign-off |
-| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster) | cluster and tile sign-off |
+| coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% (cluster) | cluster sign-off |
+| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
 | top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.7 ps, port skew 42.2 ps (clk), tile clock pins 20.4 ps apart at SS | clock slew 37.7 ps, port skew 42.1 ps (clk), tile clock pins 20.4 ps apart at SS | cluster sign-off (clocks), final stage summary |
-
-The best flat figure of any flow stays that of commit 35eb1fb (attempt 4,
-built stage by stage): setup -4.3 ps on one endpoint in capture, +4.3 ps or
-more elsewhere, hold +7.1 ps (runs/cluster-flat-1.rst); its top passed
-sign-off with 28 checks (cluster-signoff-7).
 
 ## Status
 
@@ -88,25 +87,24 @@ router attempts that stopped on DRT-1231, and its largest process held
 
 Open, each listed in signoff/pending or below:
 
-- Flat timing (signoff/pending, flat_timing). On the flow of 35eb1fb one
-  endpoint misses by 4.3 ps in capture at SS, from the channel fabric's
-  `se_q` (`tclk`) through tile 0's `chan_win_in` to its `mask_q[3]` under
-  the one-clk crossing bound. Six ECO attempts are recorded in
-  runs/cluster-flat-1.rst; before them the misses were -53.8 ps (func,
-  capture) and -4.7 ps (shift_star). Attempt 5 (per-pin bounds) fell to
-  -38.1 ps on a buffer timed without its wire, and attempt 6, the current
-  flow, which estimates those wires from global routing, gave -24.3 ps at
-  the same endpoint in make-signoff-3. In capture that window input reaches
-  `mask_q` only through an enable that also needs the tile's `test_se`,
-  which is low for every clk pulse, so the next step is a written proof of
-  that path from the test sequence rather than another repair. The tile's
-  views are still written without derates.
+- Flat timing (signoff/pending, flat_timing). Met stage by stage at commit
+  28cc1ff, not yet in a clean run. The last clean run missed by 24.3 ps in
+  capture at SS on one endpoint, from the channel fabric's `se_q` (`tclk`)
+  through tile 0's `chan_win_in` to its `mask_q[3]` under the one-period
+  crossing bound. Six ECO attempts did not close it (runs/cluster-flat-1.rst,
+  best -4.3 ps at 35eb1fb). The seventh changed the capture constraints
+  only: the interface specification stops `tclk` from before `test_se`
+  falls until it rises again, so the fabric's registers are steady for five
+  clk periods before the launch pulse, and the capture mode now bounds
+  their paths into the tiles by 3.6 ns, as it bounds `test_se`. The
+  testbench asserts the stopped `tclk`. The flow keeps the tighter
+  one-period bound. The tile's views are still written without derates.
 - The top's route is not repeated exactly between builds, and the last ECO
   round can leave a marker of its own. Two clean runs (make-signoff-1 and
   make-signoff-3) ended with one M2 spacing marker at tile 2's west edge
   and failed sign-off on `routing`. The marker stage of commit 9e1b3ab
-  routes such nets again and cleared it on make-signoff-3's databases, but
-  no clean run of that commit has been made.
+  routes such nets again and cleared it on make-signoff-3's databases; no
+  clean run with it has finished yet.
 - The first ECO round's router stops with DRT-1231 on pins of the skew
   spine that the round did not touch (`slice_q[43]/SI` and `slice_q[21]/D`
   in make-signoff-3). The make rule clears the net and starts again, at up
@@ -150,10 +148,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 90a3fc3 ran it in 9.4 minutes with an empty HOME, beside the tile's route stage of a `make signoff` |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 28cc1ff ran it in 9.8 minutes with an empty HOME, beside a `make signoff` |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
-| `make signoff` | both levels to GDS with the top's two ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; every step runs after a failing one, and the run ends with a table of stage times (about 5 hours; outside CI) |
+| `make signoff` | both levels to GDS with the top's two ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off (since commit 28cc1ff, which took that part from about 100 to 55 minutes); every step runs after a failing one, and the run ends with a table of stage times (about 5.5 hours; outside CI) |
 | `make cluster-pre-eco` | the top's routed database finished and signed off in build/cluster/pre_eco, while its ECO runs |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, netlists, SPEF, SDC, UPF, the tile's LEF and Liberty, and the cluster's LEF and Liberty |
 
