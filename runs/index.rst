@@ -52,6 +52,8 @@ informational.
  make-signoff-3      tile       sign-off     90a3fc3    +2.5         0           +9.6         0       0                     26,505, PASS
  make-signoff-3      cluster    sign-off     90a3fc3    +9.1         0           +8.0         0       1 router marker       26,249 own, FAIL
  cluster-marker-1    cluster    sign-off     9e1b3ab    +8.1         0           +8.0         0       0                     26,249 own, PASS
+ make-signoff-4      tile       sign-off     4b36887    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-4      cluster    sign-off     4b36887    +7.2         0           +7.9         0       0                     26,228 own, PASS
  signoff-28cc1ff     tile       sign-off     28cc1ff    +2.5         0           +9.6         0       0                     26,505, PASS
  signoff-28cc1ff     cluster    sign-off     28cc1ff    +8.1         0           +8.0         0       0                     26,249 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
@@ -103,7 +105,8 @@ way and its final figures were never read (cluster-flat-1.rst). Rows
 make-signoff-2 are the clean run at fc7e3f6 (make-signoff-2.rst).
 Rows make-signoff-3 are the clean run at 90a3fc3, and row cluster-marker-1
 the top's sign-off after the marker stage of 9e1b3ab, built on a copy of
-that run's databases (make-signoff-3.rst). Rows signoff-28cc1ff are ``make
+that run's databases (make-signoff-3.rst). Rows make-signoff-4 are the clean run at 4b36887, the first
+in which both levels pass (make-signoff-4.rst). Rows signoff-28cc1ff are ``make
 signoff`` of commit 28cc1ff on the same databases, which reran only the
 sign-off and the checks after the capture bound of attempt 7
 (cluster-flat-1.rst).
