@@ -10,47 +10,42 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster after its two ECO rounds and the marker stage, commit 9e1b3ab](runs/images/cluster_final_5.png)
+![cluster of release 1.0, make-signoff-4 at commit 4b36887](runs/images/cluster_final_6.png)
 
-The design is **not signed off as a whole**, because no clean `make
-signoff` of the current commit has been made. The latest complete one
-(commit 90a3fc3, the flow of fc7e3f6, runs/make-signoff-3.rst) gave
-`SIGNOFF PASS` for the tile and `SIGNOFF FAIL` for the top on one router
-marker (27 checks passed, `routing` failed), and the project's flat timing
-check failed by 24.3 ps in capture. Its four-state reset check, clamp
-simulation, scan shift, floorplan check, SLVT share and IR drop over both
-levels passed. Since then, commit 9e1b3ab added a stage that routes again
-the nets of any marker that the last ECO round leaves, and commits e83df9a
-and 75edd61 bound the paths from the channel fabric's `tclk` registers into
-the tiles in capture by the 3.6 ns that the test sequence gives them
-(runs/cluster-flat-1.rst, attempt 7). Built on that run's databases, the
-marker stage left no marker, and `make signoff` of commit 28cc1ff, which
-found every flow stage current and reran only the sign-off and the checks,
-exited 0 with `SIGNOFF PASS` at both levels and every own check passing
-(second column). That is a build stage by stage, so release 1.0 waits for
-a clean `make signoff` that passes at both levels.
+Release 1.0 (doc/release-1.0.rst) is commit 4b36887, built by one clean
+`make signoff` from a fresh clone (runs/make-signoff-4.rst, 5 h 18 min). It
+gave `SIGNOFF PASS` at both levels, and every own check passed but flat
+timing, which failed by 39.5 ps in capture at SS. The design is therefore
+**not signed off as a whole**. Commits e83df9a and 75edd61, after the
+release, bound the failing paths (from the channel fabric's `tclk`
+registers into the tiles) in capture by the 3.6 ns that the test sequence
+gives them (runs/cluster-flat-1.rst, attempt 7). With that bound flat timing
+passes in every mode on the release's own netlists, and `make signoff` of
+commit 28cc1ff on make-signoff-3's databases, which reran only the sign-off
+and the checks, exited 0 (second column). No clean run of a commit with the
+bound has been made yet.
 
-| target | limit | one `make signoff`, 90a3fc3 | `make signoff` of 28cc1ff on its databases after the marker stage | source |
+| target | limit | release 1.0: one `make signoff`, 4b36887 | `make signoff` of 28cc1ff on make-signoff-3's databases after the marker stage | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,289 routed (8 x 26,505 + 26,249) | 238,289 routed, the same netlist | stage summaries, runs/index.rst |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,268 routed (8 x 26,505 + 26,228) | 238,289 routed (8 x 26,505 + 26,249) | stage summaries, runs/index.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks | tile sign-off |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
-| cluster sign-off | SIGNOFF PASS | FAIL, 27 passed, routing: 1 M2 spacing marker at tile 2 | PASS, 29 checks | cluster sign-off |
-| cluster setup at SS, all modes | slack >= 0 | +9.1 ps | +8.1 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +8.0 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -24.3 ps (capture at SS, one endpoint), func and tiles_off +4.3 ps, shift_star +28.8 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | setup +4.3 ps (capture, func, tiles_off at SS), shift_star +28.7 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | make flat-timing |
-| SLVT share of cells | <= 32% | 13.82% tile, 0.46% top, 12.35% in all | 13.82% at most | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | make ir-drop |
-| top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO; VSS 1.25%, VDD_C 1.07%) | 1.57%, the same | cluster sign-off (ir) |
-| tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS; VDD_C 0.37%) | 0.43% | tile sign-off (ir) |
+| cluster sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | PASS, 29 checks | cluster sign-off |
+| cluster setup at SS, all modes | slack >= 0 | +7.2 ps | +8.1 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +7.9 ps (FF) | +8.0 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -39.5 ps (capture at SS, four endpoints), func and tiles_off +4.3 ps, shift_star +16.8 ps, shift_daisy +99.0 ps; hold +7.9 ps (FF); with the capture bound of 75edd61 on the same netlists, capture +4.3 ps | setup +4.3 ps (capture, func, tiles_off at SS), shift_star +28.7 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | make flat-timing |
+| SLVT share of cells | <= 32% | 13.82% at most | 13.82% at most | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.10% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | make ir-drop |
+| top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO) | 1.57% (VDD_AO) | cluster sign-off (ir) |
+| tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS) | 0.43% (VSS) | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
-| clamp simulation | no unknown past a clamp | pass, 336 clamps, 128 results over 2 power-ups | pass | make clamp-sim |
-| four-state reset check | no unknown control output | pass, 1,599 clk edges | pass | make xstate-netlist |
+| clamp simulation | no unknown past a clamp | pass | pass | make clamp-sim |
+| four-state reset check | no unknown control output | pass | pass | make xstate-netlist |
 | scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
 | coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% (cluster) | cluster sign-off |
 | mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.7 ps, port skew 42.2 ps (clk), tile clock pins 20.4 ps apart at SS | clock slew 37.7 ps, port skew 42.1 ps (clk), tile clock pins 20.4 ps apart at SS | cluster sign-off (clocks), final stage summary |
+| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.8 ps, port skew 41.7 ps (clk), tile clock pins 24.9 ps apart at SS | clock slew 37.7 ps, port skew 42.1 ps (clk), tile clock pins 20.4 ps apart at SS | cluster sign-off (clocks), final stage summary |
 
 ## Status
 
@@ -71,8 +66,8 @@ assertion.
 Closed: specification and interface (doc/), design review with its fixes
 and the review of the rebuild (A1 to A8), RTL of both levels at full size
 (`DEPTH` 6), reference model and testbench, UPF, constraints by mode at both
-levels, both levels from RTL to GDS, the tile with `SIGNOFF PASS` in the
-clean `make signoff` run, the top's scan insertion (6,205 flops in eight
+levels, both levels from RTL to GDS with `SIGNOFF PASS` in the clean
+`make signoff` of release 1.0, the top's scan insertion (6,205 flops in eight
 chains of 775 to 776), and the project's own checks other than flat timing,
 each seen to fail on a bad input (runs/checks.rst). The rebuild of the top
 (runs/cluster-route-3.rst, cluster-route-4.rst, cluster-signoff-2.rst)
@@ -80,16 +75,18 @@ closed every miss of its first sign-off run, and the top passed sign-off
 stage by stage at commit 82487f7. The clean run showed that `make signoff`
 runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
 (stage times in runs/make-signoff-1.rst). The current flow, with its second
-ECO round, took 5 h 38 min in make-signoff-3, 57 minutes of it in two
-router attempts that stopped on DRT-1231, and its largest process held
-19 GB. `make handoff` ran on the databases of the marker stage (commit
-9e1b3ab) and wrote every hand-off view of both levels.
+ECO round and the marker stage, took 5 h 18 min in make-signoff-4, 25
+minutes of it in one router attempt that stopped on DRT-1231, and its
+largest process held 20 GB. `make handoff` ran on that run's databases and
+wrote every hand-off view of both levels. The ordering of commit 28cc1ff
+takes about 45 minutes more off the sign-off and checks at the end.
 
 Open, each listed in signoff/pending or below:
 
 - Flat timing (signoff/pending, flat_timing). Met stage by stage at commit
-  28cc1ff, not yet in a clean run. The last clean run missed by 24.3 ps in
-  capture at SS on one endpoint, from the channel fabric's `se_q` (`tclk`)
+  28cc1ff and on the release's netlists, not yet in a clean run. The clean
+  run of release 1.0 missed by 39.5 ps in capture at SS (make-signoff-3 by
+  24.3 ps), from the channel fabric's `se_q` (`tclk`)
   through tile 0's `chan_win_in` to its `mask_q[3]` under the one-period
   crossing bound. Six ECO attempts did not close it (runs/cluster-flat-1.rst,
   best -4.3 ps at 35eb1fb). The seventh changed the capture constraints
@@ -103,11 +100,12 @@ Open, each listed in signoff/pending or below:
   round can leave a marker of its own. Two clean runs (make-signoff-1 and
   make-signoff-3) ended with one M2 spacing marker at tile 2's west edge
   and failed sign-off on `routing`. The marker stage of commit 9e1b3ab
-  routes such nets again and cleared it on make-signoff-3's databases; no
-  clean run with it has finished yet.
+  routes such nets again and cleared it on make-signoff-3's databases. In
+  make-signoff-4 the second ECO round left no marker, so the stage passed
+  the database on unchanged.
 - The first ECO round's router stops with DRT-1231 on pins of the skew
   spine that the round did not touch (`slice_q[43]/SI` and `slice_q[21]/D`
-  in make-signoff-3). The make rule clears the net and starts again, at up
+  in make-signoff-3, `slice_q[21]/D` again in make-signoff-4). The make rule clears the net and starts again, at up
   to three attempts, and each attempt costs about 28 minutes.
 - Flow timing against sign-off: repair and the ECO time one superset SDC,
   because the sign-off installation's `sdc.tcl` refuses a second input delay
@@ -120,8 +118,9 @@ Open, each listed in signoff/pending or below:
   +7.4 against +7.1 ps).
 - Tile input edges. The tiles' test and control pins now have their own
   driver beside them, at edges under 60 ps. The weight and activation inputs
-  keep edges of up to about 330 ps from the strip; their flat slack was
-  +79 ps or more on e826337 and was not compared with the view again.
+  keep edges of up to about 380 ps from the strip. Their flat slack is
+  +108 ps or more at SS, and the tile's view reads them up to 88 ps better
+  than flat timing (doc/integration.rst, signoff 28cc1ff).
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
