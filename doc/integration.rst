@@ -8,7 +8,8 @@ VDD_AO. The behaviour at the ports is defined in the interface
 specification, and the floorplan, power grid and clocking in the
 specification.
 
-Both blocks in this hand-off passed their whole sign-off runs. Figures are
+Both blocks in this hand-off passed their whole sign-off runs. The views
+of release 1.0 come from the final databases of its clean run. Figures are
 cited by the short names of these run records:
 
 .. list-table::
@@ -41,6 +42,11 @@ cited by the short names of these run records:
        databases
      - e826337
      - flat timing fails
+   * - release 1.0
+     - Make signoff at commit 4b36887 (the clean run whose databases are
+       handed off)
+     - 4b36887
+     - SIGNOFF PASS at both levels, flat timing fails in capture
    * - signoff 28cc1ff
      - Cluster: the top's ECO against flat timing, attempt 7 (``make
        signoff`` of 28cc1ff on the databases of make-signoff-3 after the
