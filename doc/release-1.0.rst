@@ -16,6 +16,12 @@ clone without the lock folder). The top's floorplan check, the four-state
 reset check, the clamp simulation, scan shift through every chain, the SLVT
 share and IR drop over both levels pass.
 
+In that run the first attempt of the top's detailed route was killed for
+want of memory while other work ran beside it, and the next make step built
+it again. The top's timing by mode, which that failed step should have
+made, was made in the run's clone after it ended. Neither changes a
+database or a verdict (runs/make-signoff-4.rst).
+
 The release is not signed off as a whole, because the project's flat timing
 check fails at its constraints: -39.5 ps in capture at SS, on tile 0's
 ``mask_q`` registers, from the channel fabric's ``se_q`` through

@@ -11,6 +11,18 @@ failed). Beside it ran, from the main checkout, the experiments and
 ``make signoff`` of attempt 7 on make-signoff-3's databases
 (cluster-flat-1.rst) and the CI command on commit 28cc1ff (9.8 min).
 
+The first attempt of the top's detailed route was killed by the kernel's
+out-of-memory handler about five minutes in (``Out of memory: Killed
+process ... (openroad.bin)``, 17.6 GB resident, at about 01:41 UTC), while
+the main checkout's sign-off, three flat timing sessions and the scan shift
+builds ran beside it and the machine held 40 GB. That failed the make step
+``make -j 5 cluster-modes`` with ``Error 1``. The next step, ``make
+cluster-signoff``, found the route stage stale and built it and every later
+stage again, so the top's databases and its sign-off come from the one
+run, but the timing by mode was never made in it. It was made after the
+run ended, in the same clone with ``make -j 5 cluster-modes`` (below). The
+run's exit status 2 counts this failure as well as flat timing's.
+
 Results
 -------
 
@@ -61,6 +73,11 @@ Top stages
                  apart at SS and 22.1 ps at FF
  6_marker_route  no marker, so no net cleared (0.7 min)
 ==============  ================================================================
+
+Timing by mode, made after the run in its clone from its final database,
+with each mode's own SDC: func and tiles_off setup +10.1 ps at SS and hold
++7.9 ps at FF, capture +30.3 and +7.9 ps, shift_star +170.8 and +4.4 ps,
+shift_daisy +180.7 and +4.4 ps.
 
 Up to global routing the top repeats make-signoff-3 exactly (the same cell
 counts and figures); the detailed route differs (3 markers against 2), as
@@ -118,8 +135,8 @@ cluster  floorplan check                  0.6         0.3
 cluster  signoff                          43.2        12.2
 =======  ===============================  ==========  =========
 
-The stages add up to 4.48 h; the rest of the 5 h 18 min is the top's timing
-by mode and the own checks, which this commit's ``make signoff`` runs one
+The stages add up to 4.48 h (the killed route attempt is not among them);
+the rest of the 5 h 18 min is mostly the own checks, which this commit's ``make signoff`` runs one
 after the other (about 42 minutes). Commit 28cc1ff runs the tile's sign-off
 beside the top's flow and the own checks beside the top's sign-off, which
 took that part from about 100 to 55 minutes on the same databases. The

@@ -13,8 +13,10 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 ![cluster of release 1.0, make-signoff-4 at commit 4b36887](runs/images/cluster_final_6.png)
 
 Release 1.0 (doc/release-1.0.rst) is commit 4b36887, built by one clean
-`make signoff` from a fresh clone (runs/make-signoff-4.rst, 5 h 18 min). It
-gave `SIGNOFF PASS` at both levels, and every own check passed but flat
+`make signoff` from a fresh clone (runs/make-signoff-4.rst, 5 h 18 min; its
+first route attempt of the top was killed for want of memory while other
+runs shared the machine, and the next make step built it again). It gave
+`SIGNOFF PASS` at both levels, and every own check passed but flat
 timing, which failed by 39.5 ps in capture at SS. The design is therefore
 **not signed off as a whole**. Commits e83df9a and 75edd61, after the
 release, bound the failing paths (from the channel fabric's `tclk`
