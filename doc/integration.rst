@@ -435,7 +435,7 @@ clock-to-output.
      - ``ct_cluster_SS.lib``, ``_TT``, ``_FF``
      - tile from ``tile_views.sdc``, which leaves ``test_mode`` and
        ``test_se`` free and sets no derate or driving cell. Cluster from
-       ``cluster_clocks.sdc`` and ``cluster_func.sdc`` (func only), with
+       ``cluster_views.sdc`` and ``cluster_func.sdc`` (func only), with
        the tile's view of the same corner. Both with propagated clocks and
        the extraction.
    * - SPEF
@@ -454,6 +454,15 @@ clock-to-output.
      - ``ct_tile.upf``
      - ``ct_cluster.upf``
      - PD_C for the tiles, PD_AO for the top, isolation by ``ct_clamp``
+
+``cluster_views.sdc`` is written by ``make handoff`` from
+``cluster_clocks.sdc`` without its driving cell, because
+``write_timing_model`` adds the driving cell's delay to every arc, the
+clock port's included. On make-signoff-5's final databases the view
+written with the driving cell had every clock-to-output arc 23.8 ps longer
+at SS (10.0 ps at FF), hold values 5 to 18 ps larger and setup values 2 to
+16 ps smaller than the view written without it, so a chip would have read
+hold from the cluster's outputs about 24 ps better than it is.
 
 The mode files set their budgets through ``at_mean_arrival``, which the
 sign-off installation provides. It references each budget to the register
