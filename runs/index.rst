@@ -56,6 +56,8 @@ informational.
  make-signoff-4      cluster    sign-off     4b36887    +7.2         0           +7.9         0       0                     26,228 own, PASS
  signoff-28cc1ff     tile       sign-off     28cc1ff    +2.5         0           +9.6         0       0                     26,505, PASS
  signoff-28cc1ff     cluster    sign-off     28cc1ff    +8.1         0           +8.0         0       0                     26,249 own, PASS
+ make-signoff-5      tile       sign-off     eacc62e    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-5      cluster    sign-off     eacc62e    +10.5        0           +8.0         0       0                     26,226 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -109,7 +111,9 @@ that run's databases (make-signoff-3.rst). Rows make-signoff-4 are the clean run
 in which both levels pass (make-signoff-4.rst). Rows signoff-28cc1ff are ``make
 signoff`` of commit 28cc1ff on the same databases, which reran only the
 sign-off and the checks after the capture bound of attempt 7
-(cluster-flat-1.rst).
+(cluster-flat-1.rst). Rows make-signoff-5 are the clean run at eacc62e, the
+first in which both levels and every own check pass (make-signoff-5.rst,
+release 1.1).
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight

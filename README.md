@@ -10,34 +10,29 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster of release 1.0, make-signoff-4 at commit 4b36887](runs/images/cluster_final_6.png)
+![cluster of release 1.1, make-signoff-5 at commit eacc62e](runs/images/cluster_final_7.png)
 
-Release 1.0 (doc/release-1.0.rst) is commit 4b36887, built by one clean
-`make signoff` from a fresh clone (runs/make-signoff-4.rst, 5 h 18 min; its
-first route attempt of the top was killed for want of memory while other
-runs shared the machine, and the next make step built it again). It gave
-`SIGNOFF PASS` at both levels, and every own check passed but flat
-timing, which failed by 39.5 ps in capture at SS. The design is therefore
-**not signed off as a whole**. Commits e83df9a and 75edd61, after the
-release, bound the failing paths (from the channel fabric's `tclk`
-registers into the tiles) in capture by the 3.6 ns that the test sequence
-gives them (runs/cluster-flat-1.rst, attempt 7). With that bound flat timing
-passes in every mode on the release's own netlists, and `make signoff` of
-commit 28cc1ff on make-signoff-3's databases, which reran only the sign-off
-and the checks, exited 0 (second column). No clean run of a commit with the
-bound has been made yet.
+Release 1.1 (doc/release-1.1.rst) is commit eacc62e, built by one clean
+`make signoff` from a fresh clone on an empty build folder
+(runs/make-signoff-5.rst, 5 h 50 min, exit status 0). It gave
+`SIGNOFF PASS` at both levels, and every own check passed, flat timing
+included, so the design is **signed off**. Its hand-off views were written
+by `make handoff` at commit b542950, which changes only how the cluster's
+Liberty view is written. The figures below come from that run, beside
+those of release 1.0 (commit 4b36887, make-signoff-4), which failed flat
+timing in capture before the capture bound of 75edd61.
 
-| target | limit | release 1.0: one `make signoff`, 4b36887 | `make signoff` of 28cc1ff on make-signoff-3's databases after the marker stage | source |
+| target | limit | release 1.1: one `make signoff`, eacc62e | release 1.0: one `make signoff`, 4b36887 | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,268 routed (8 x 26,505 + 26,228) | 238,289 routed (8 x 26,505 + 26,249) | stage summaries, runs/index.rst |
-| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 27 checks | tile sign-off |
+| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,266 routed (8 x 26,505 + 26,226) | 210,037 at placement, 238,268 routed (8 x 26,505 + 26,228) | stage summaries, runs/index.rst |
+| tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 26 checks | tile sign-off |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
-| cluster sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | PASS, 29 checks | cluster sign-off |
-| cluster setup at SS, all modes | slack >= 0 | +7.2 ps | +8.1 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +7.9 ps (FF) | +8.0 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup -39.5 ps (capture at SS, four endpoints), func and tiles_off +4.3 ps, shift_star +16.8 ps, shift_daisy +99.0 ps; hold +7.9 ps (FF); with the capture bound of 75edd61 on the same netlists, capture +4.3 ps | setup +4.3 ps (capture, func, tiles_off at SS), shift_star +28.7 ps, shift_daisy +83.2 ps; hold +8.0 ps (FF) | make flat-timing |
+| cluster sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | PASS, 28 checks | cluster sign-off |
+| cluster setup at SS, all modes | slack >= 0 | +10.5 ps | +7.2 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +7.9 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup +4.3 ps (func, capture, tiles_off at SS), shift_star +47.3 ps, shift_daisy +83.3 ps; hold +8.0 ps (FF) | setup -39.5 ps (capture at SS), other modes +4.3 ps or more; hold +7.9 ps (FF) | make flat-timing |
 | SLVT share of cells | <= 32% | 13.82% at most | 13.82% at most | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.10% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | make ir-drop |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.10% | make ir-drop |
 | top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO) | 1.57% (VDD_AO) | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS) | 0.43% (VSS) | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
@@ -45,9 +40,9 @@ bound has been made yet.
 | four-state reset check | no unknown control output | pass | pass | make xstate-netlist |
 | scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
-| coverage | 90% lines and branches | 98.95% and 98.41% (cluster) | 98.95% and 98.41% (cluster) | cluster sign-off |
-| mutants | 26/30 and 14/20 caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.8 ps, port skew 41.7 ps (clk), tile clock pins 24.9 ps apart at SS | clock slew 37.7 ps, port skew 42.1 ps (clk), tile clock pins 20.4 ps apart at SS | cluster sign-off (clocks), final stage summary |
+| coverage | 90% lines and branches | 98.95% and 98.41% (cluster), 100% (tile) | 98.95% and 98.41% (cluster) | cluster and tile sign-off |
+| mutants | 85% and 70% caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | the same | cluster and tile sign-off |
+| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.9 ps, port skew 41.3 ps (clk), tile clock pins 20.3 ps apart at SS | clock slew 37.8 ps, port skew 41.7 ps (clk), tile clock pins 24.9 ps apart at SS | cluster sign-off (clocks), final stage summary |
 
 ## Status
 
@@ -68,10 +63,11 @@ assertion.
 Closed: specification and interface (doc/), design review with its fixes
 and the review of the rebuild (A1 to A8), RTL of both levels at full size
 (`DEPTH` 6), reference model and testbench, UPF, constraints by mode at both
-levels, both levels from RTL to GDS with `SIGNOFF PASS` in the clean
-`make signoff` of release 1.0, the top's scan insertion (6,205 flops in eight
-chains of 775 to 776), and the project's own checks other than flat timing,
-each seen to fail on a bad input (runs/checks.rst). The rebuild of the top
+levels, both levels from RTL to GDS with `SIGNOFF PASS` and every own
+check passing in the clean `make signoff` of release 1.1
+(runs/make-signoff-5.rst), the top's scan insertion (6,205 flops in eight
+chains of 775 to 776), and the project's own checks, each seen to fail on a
+bad input (runs/checks.rst). The rebuild of the top
 (runs/cluster-route-3.rst, cluster-route-4.rst, cluster-signoff-2.rst)
 closed every miss of its first sign-off run, and the top passed sign-off
 stage by stage at commit 82487f7. The clean run showed that `make signoff`
@@ -79,36 +75,32 @@ runs from a checkout with no hand step in 3 h 53 min at 22.4 GB at most
 (stage times in runs/make-signoff-1.rst). The current flow, with its second
 ECO round and the marker stage, took 5 h 18 min in make-signoff-4, 25
 minutes of it in one router attempt that stopped on DRT-1231, and its
-largest process held 20 GB. `make handoff` ran on that run's databases and
-wrote every hand-off view of both levels. The ordering of commit 28cc1ff
-takes about 45 minutes more off the sign-off and checks at the end.
+largest process held 20 GB. Release 1.1's run, with the ordering of
+commit 28cc1ff, took 5 h 50 min on a new machine, an hour of it in two
+router attempts that stopped on DRT-1231, and its largest process held
+22.4 GB. `make handoff` ran on its databases and wrote every hand-off view
+of both levels.
 
-Open, each listed in signoff/pending or below:
+signoff/pending is empty. Open items that fail no check:
 
-- Flat timing (signoff/pending, flat_timing). Met stage by stage at commit
-  28cc1ff and on the release's netlists, not yet in a clean run. The clean
-  run of release 1.0 missed by 39.5 ps in capture at SS (make-signoff-3 by
-  24.3 ps), from the channel fabric's `se_q` (`tclk`)
-  through tile 0's `chan_win_in` to its `mask_q[3]` under the one-period
-  crossing bound. Six ECO attempts did not close it (runs/cluster-flat-1.rst,
-  best -4.3 ps at 35eb1fb). The seventh changed the capture constraints
-  only: the interface specification stops `tclk` from before `test_se`
-  falls until it rises again, so the fabric's registers are steady for five
-  clk periods before the launch pulse, and the capture mode now bounds
-  their paths into the tiles by 3.6 ns, as it bounds `test_se`. The
-  testbench asserts the stopped `tclk`. The flow keeps the tighter
-  one-period bound. The tile's views are still written without derates.
+- Flat timing passes since the capture bound of 75edd61 (release 1.0
+  missed by 39.5 ps in capture at SS, runs/cluster-flat-1.rst). The flow
+  keeps the tighter one-period bound. The tile's views are still written
+  without derates (doc/integration.rst).
 - The top's route is not repeated exactly between builds, and the last ECO
   round can leave a marker of its own. Two clean runs (make-signoff-1 and
   make-signoff-3) ended with one M2 spacing marker at tile 2's west edge
   and failed sign-off on `routing`. The marker stage of commit 9e1b3ab
   routes such nets again and cleared it on make-signoff-3's databases. In
-  make-signoff-4 the second ECO round left no marker, so the stage passed
-  the database on unchanged.
+  make-signoff-4 and make-signoff-5 the second ECO round left no marker, so
+  the stage passed the database on unchanged.
 - The first ECO round's router stops with DRT-1231 on pins of the skew
   spine that the round did not touch (`slice_q[43]/SI` and `slice_q[21]/D`
-  in make-signoff-3, `slice_q[21]/D` again in make-signoff-4). The make rule clears the net and starts again, at up
-  to three attempts, and each attempt costs about 28 minutes.
+  in make-signoff-3, `slice_q[21]/D` again in make-signoff-4, both again in
+  make-signoff-5). The make rule clears the named net and starts again, at
+  up to three attempts, and each attempt costs about 30 minutes. In
+  make-signoff-5 the third attempt passed, so one more stop would have
+  failed the run.
 - Flow timing against sign-off: repair and the ECO time one superset SDC,
   because the sign-off installation's `sdc.tcl` refuses a second input delay
   with a reference pin on a port, so its mode files cannot be loaded as
