@@ -9,7 +9,8 @@ specification, and the floorplan, power grid and clocking in the
 specification.
 
 Both blocks in this hand-off passed their whole sign-off runs. The views
-of release 1.0 come from the final databases of its clean run. Figures are
+of release 1.1 come from the final databases of its clean run, in which
+every own check passed too. Figures are
 cited by the short names of these run records:
 
 .. list-table::
@@ -46,7 +47,13 @@ cited by the short names of these run records:
      - Make signoff at commit 4b36887 (the clean run whose databases are
        handed off)
      - 4b36887
-     - SIGNOFF PASS at both levels, flat timing fails in capture
+     - SIGNOFF PASS at both levels, flat timing fails in capture (earlier
+       hand-off)
+   * - release 1.1
+     - Make signoff at commit eacc62e (the clean run whose databases are
+       handed off, views written by ``make handoff`` at b542950)
+     - eacc62e
+     - SIGNOFF PASS at both levels, own checks pass
    * - signoff 28cc1ff
      - Cluster: the top's ECO against flat timing, attempt 7 (``make
        signoff`` of 28cc1ff on the databases of make-signoff-3 after the
