@@ -19,7 +19,7 @@ set_max_delay 3600 -from [get_ports test_se]
 # from tclk into the core starts at one of them and enters a tile at its
 # channel or window pins.
 set_max_delay 3600 -ignore_clock_latency \
-  -from [get_cells {u_channel_fabric.chan_q* u_channel_fabric.se_q* u_channel_fabric.window_q*}] \
+  -from [get_cells {u_channel_fabric.chan_q* u_channel_fabric.se_q*}] \
   -through [get_pins {g_tile*/chan_in[*] g_tile*/chan_win_in}] -to [get_clocks clk]
 
 # ports without a budget in this mode

@@ -37,10 +37,10 @@ set_max_delay 4000 -ignore_clock_latency -from [get_cells {u_apb_regs.top_chains
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks {clk tclk}]
 set_false_path -hold -from [get_clocks {clk tclk}] -to [get_clocks pclk]
 
-# The channel fabric and the window generator run on tclk in every mode, and
-# the core runs on clk outside shift. Their paths to each other carry
-# configuration and idle channel data that hold while the other side is
-# clocked, so they are bounded by one clk period.
+# The channel fabric's registers run on tclk in every mode, and the core
+# runs on clk outside shift. Their paths to each other carry configuration
+# and idle channel data that hold while the other side is clocked, so they
+# are bounded by one clk period.
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks tclk]
 set_max_delay 909 -ignore_clock_latency -from [get_clocks tclk] -to [get_clocks clk]
 # no hold relation between clocks that never run the same logic together

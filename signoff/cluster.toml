@@ -98,7 +98,7 @@ reason = "no register of the interface specification defines these bits, and ID 
 [[crossing]]
 scheme = "reset"
 from = ["rst_n"]
-reason = "asserted asynchronously and released through the two-stage synchronizers of clk and of the cold reset; it also clears the test-enable synchronizer"
+reason = "asserted asynchronously and released through the two-stage synchronizers of clk and of the cold reset"
 
 [[crossing]]
 scheme = "reset"
@@ -142,9 +142,9 @@ reason = "test_daisy holds through a test session and is low outside test"
 
 [[crossing]]
 scheme = "static"
-from = ["u_channel_fabric.chan_q", "u_channel_fabric.se_q", "u_channel_fabric.window_q", "g_tile[*].u_tile.chan_out"]
+from = ["u_channel_fabric.chan_q", "u_channel_fabric.se_q", "g_tile[*].u_tile.chan_out"]
 modes = ["func", "capture", "tiles_off"]
-reason = "tclk is stopped while clk runs the core, so the fabric's channel and window registers hold through a capture, and the tiles' channel outputs are taken on the next shift edge"
+reason = "tclk is stopped while clk runs the core, so the fabric's star channel and window registers hold through a capture, and the tiles' channel outputs are taken on the next shift edge"
 
 [[crossing]]
 scheme = "static"

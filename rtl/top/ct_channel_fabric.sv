@@ -1,5 +1,6 @@
 module ct_channel_fabric (
   input  logic            tclk,
+  input  logic            core_clk,
   input  logic            rst_n,
   input  logic            test_mode,
   input  logic            test_se,
@@ -19,46 +20,51 @@ module ct_channel_fabric (
   output logic            test_mask_load
 );
 
-  // input registers and window generator
-  // The daisy window is high for the first shift_len cycles in which the
-  // registered test_se is high. It is built from the unregistered test_se
-  // so that it lines up with se_q.
+  // star input registers
   logic [7:0] chan_q;
   logic se_q;
-  logic window_q;
-  logic [7:0] shift_count;
-  logic count_open;
-
-  assign count_open = shift_count < shift_len;
 
   always_ff @(posedge tclk) begin
     if (!rst_n) begin
       chan_q <= '0;
       se_q <= 1'b0;
-      window_q <= 1'b0;
-      shift_count <= '0;
     end else begin
       chan_q <= chan_in;
       se_q <= test_se;
-      window_q <= test_se & count_open;
-      if (!test_se)
-        shift_count <= '0;
-      else if (count_open)
-        shift_count <= shift_count + 8'd1;
     end
+  end
+
+  // daisy window generator
+  // The window of tile 0 is high for the first shift_len shift edges of a
+  // pattern. The count runs on the core clock, so the capture pulses between
+  // two patterns, which tclk never sees, restart it, as does every clk edge
+  // outside test mode.
+  logic [7:0] shift_count;
+  logic count_open;
+  logic window;
+
+  assign count_open = shift_count < shift_len;
+  assign window = test_se & count_open;
+
+  always_ff @(posedge core_clk) begin
+    if (!test_mode || !test_se)
+      shift_count <= '0;
+    else if (count_open)
+      shift_count <= shift_count + 8'd1;
   end
 
   // tile inputs
   // In daisy mode a tile's channels come from the clamp of its west
   // neighbour with no register between, as the relay register sits in the
-  // tile.
+  // tile. Tile 0 takes chan_in unregistered, so that tile 7 steps at the
+  // seventh edge after tile 0 and seven cycles of padding suffice.
   for (genvar t = 0; t < 8; t++) begin : g_tile
     logic [7:0] relay;
     logic relay_window;
 
     if (t == 0) begin : g_first
-      assign relay = chan_q;
-      assign relay_window = window_q;
+      assign relay = chan_in;
+      assign relay_window = window;
     end else begin : g_next
       assign relay = tile_chan_out[t - 1];
       assign relay_window = tile_win_out[t - 1];

@@ -22,7 +22,9 @@ module ct_clock_ctrl (
   // The launch and capture pulses pass at the fourth and fifth clk edges
   // after the synchronized fall of test_se, so the scan-enable net has five
   // clk periods to settle. These registers need no reset: outside test mode
-  // the gate is held open regardless of them.
+  // the gate is held open regardless of them. The synchronizer takes none
+  // either, because a stage cleared by rst_n while test_se is high would be
+  // taken for a fall and release two pulses.
   logic se_sync;
   logic se_prev;
   logic [2:0] fall_delay;
@@ -30,7 +32,7 @@ module ct_clock_ctrl (
 
   ct_sync u_se_sync (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (1'b1),
     .data   (test_se),
     .synced (se_sync)
   );

@@ -318,6 +318,7 @@ module ct_cluster
 
   ct_channel_fabric u_channel_fabric (
     .tclk           (tclk),
+    .core_clk       (core_clk),
     .rst_n          (tclk_rst_n),
     .test_mode      (test_mode),
     .test_se        (test_se),

@@ -44,37 +44,52 @@ module ct_power_ctrl (
     .synced (stopped)
   );
 
+  logic test_hold;
+
+  ct_sync u_test_sync (
+    .clk    (pclk),
+    .rst_n  (rst_n),
+    .data   (test_mode),
+    .synced (test_hold)
+  );
+
   // sequence
   logic [2:0] state;
 
   // The drain ends on the stopped flag rather than on the fall of the
   // acknowledge. Both fall together after a drain, but rst_n clears the
-  // acknowledge at once and holds the stopped flag low until it has ended,
-  // so a power-down cut by that reset completes only after its release.
+  // acknowledge at once and holds the stopped flag low while asserted, and
+  // after the release the run controller reports a stop only for a request
+  // that it has sampled low, so a power-down cut by that reset completes
+  // only after the release.
+  // In test mode the state is held, since the run controller then steps on
+  // shift and capture edges and would drain.
   always_comb begin
     state_next = state;
-    case (state)
-      OFF:
-        if (power_on && !good)
-          state_next = UP_WAIT;
-      UP_WAIT:
-        if (good)
-          state_next = UP_RUN;
-      UP_RUN:
-        if (running)
-          state_next = ON;
-      ON:
-        if (!power_on)
-          state_next = DOWN_DRAIN;
-      DOWN_DRAIN:
-        if (stopped)
-          state_next = DOWN_WAIT;
-      DOWN_WAIT:
-        if (!good)
+    if (!test_hold) begin
+      case (state)
+        OFF:
+          if (power_on && !good)
+            state_next = UP_WAIT;
+        UP_WAIT:
+          if (good)
+            state_next = UP_RUN;
+        UP_RUN:
+          if (running)
+            state_next = ON;
+        ON:
+          if (!power_on)
+            state_next = DOWN_DRAIN;
+        DOWN_DRAIN:
+          if (stopped)
+            state_next = DOWN_WAIT;
+        DOWN_WAIT:
+          if (!good)
+            state_next = OFF;
+        default:
           state_next = OFF;
-      default:
-        state_next = OFF;
-    endcase
+      endcase
+    end
   end
 
   logic request_q;

@@ -20,9 +20,12 @@ module ct_run_ctrl (
 
   logic request;
 
+  // The request synchronizer takes no reset. Cleared by rst_n, it would read
+  // the request as low for two edges after the release, and IDLE would
+  // report a stop that the power controller did not ask for.
   ct_sync u_req_sync (
     .clk    (clk),
-    .rst_n  (rst_n),
+    .rst_n  (1'b1),
     .data   (run_req),
     .synced (request)
   );
@@ -30,6 +33,8 @@ module ct_run_ctrl (
   // sequence
   // HOLD keeps the tile reset for 16 cycles and releases it at its last
   // edge. The clamps, acceptance and the acknowledge open one edge later.
+  // A request that falls before acceptance opens sends the sequence back to
+  // IDLE, which then reports the stop.
   logic [2:0] state;
   logic [3:0] hold_count;
   logic tile_released;
@@ -54,16 +59,23 @@ module ct_run_ctrl (
         end
         HOLD: begin
           hold_count <= hold_count + 4'd1;
-          if (hold_count == 4'd15) begin
+          if (!request) begin
+            state <= IDLE;
+          end else if (hold_count == 4'd15) begin
             state <= OPEN;
             tile_released <= 1'b1;
           end
         end
         OPEN: begin
-          state <= RUN;
-          accept_open <= 1'b1;
-          clamps_open <= 1'b1;
-          run_ack <= 1'b1;
+          if (!request) begin
+            state <= IDLE;
+            tile_released <= 1'b0;
+          end else begin
+            state <= RUN;
+            accept_open <= 1'b1;
+            clamps_open <= 1'b1;
+            run_ack <= 1'b1;
+          end
         end
         RUN: begin
           if (!request) begin
