@@ -213,7 +213,8 @@ controller does not react, and the results are then undefined.
 Power-up, from OFF with ``POWER_ON`` written to 1:
 
 #. If the synchronized ``pwr_good`` is still high, the controller waits in
-   OFF until it falls.
+   OFF until it falls. ``POWER_ON`` written 0 during this wait cancels the
+   power-up.
 #. ``pwr_req`` rises (UP_WAIT). The regulator switches VDD_C on and raises
    ``pwr_good``.
 #. On the synchronized ``pwr_good`` (UP_RUN), the ``clk`` domain holds the
@@ -234,8 +235,11 @@ Power-down, from ON with ``POWER_ON`` written to 0:
 
 ``clk`` must run through UP_RUN and DOWN_DRAIN, and ``pclk`` at all times. A
 write of ``POWER_ON`` during a sequence takes effect once the sequence has
-completed. While the state is not ON, ``act_ready`` and ``wt_ready`` are
-low, and APB answers in every state.
+completed. ``act_ready`` and ``wt_ready`` are low in OFF, UP_WAIT and
+DOWN_WAIT. Acceptance opens in UP_RUN, shortly before ``STATE`` reads ON,
+and closes within three ``clk`` cycles after ``STATE`` reads DOWN_DRAIN.
+APB answers in every state. In test mode the controller takes no step, so a
+power-down written then begins when test mode ends.
 
 Clocks
 ------
@@ -283,8 +287,9 @@ two-stage synchronizer in its own clock domain. At power-on, ``rst_n``,
 ``trst_n`` and ``presetn`` are asserted together as a cold reset and held
 until each of ``clk``, ``tclk`` and ``pclk`` has had two rising edges. Every
 output is undefined until then, and the power controller returns to OFF
-with ``pwr_req`` low and ``POWER_ON`` at 0. ``CONTROL`` is reset only when
-``rst_n`` and ``presetn`` are asserted together. After the cold reset the
+with ``pwr_req`` low and ``POWER_ON`` at 0. A cold reset is any time at which
+``rst_n`` and ``presetn`` are both low, in whichever order they assert and
+release, and only a cold reset clears ``CONTROL``. After the cold reset the
 resets need no order, and each may be asserted alone:
 
 .. list-table::
@@ -298,15 +303,22 @@ resets need no order, and each may be asserted alone:
        close and the tiles are reset. Vectors in flight and weight beats
        still on their way to a tile are lost, and written weights are kept. The power state and ``pwr_req`` are not touched.
        If the state is ON, ``act_ready`` rises 18 to 32 ``clk`` cycles
-       after the release.
+       after the release. In test mode the tiles keep running and their
+       test state is kept until test mode ends, and undefined afterwards.
    * - ``presetn``
      - The APB interface and ``TEST`` are reset, and ``apb_pready`` is low
        while it is asserted. Traffic, the power state and ``CONTROL`` are
        not touched. It must not be asserted in test mode.
    * - ``trst_n``
-     - The channel fabric, window generator, compare ring collector,
-       ``chan_out`` and ``FAIL`` are reset. Functional traffic is not
-       touched.
+     - The fabric's star channel and window registers, the compare ring
+       collector, ``chan_out`` and ``FAIL`` are reset. Functional traffic is
+       not touched. The fabric takes ``trst_n`` through a ``tclk``
+       synchronizer as a synchronous reset, so the tiles still step with the
+       fabric's earlier values at the first ``tclk`` edge after it asserts,
+       and the star channels of the first two ``tclk`` edges after it rises
+       are ignored, the first shift after a cold reset included. ``FAIL``
+       clears at the next core clock edge and reads 0 two ``pclk`` edges
+       later.
 
 A reset asserted in the middle of a transfer cancels it, since ready is
 already low at that edge.
@@ -317,7 +329,14 @@ Test access
 Test mode is entered with ``test_mode`` high, after the tiles have been
 powered up through APB (state ON) and with no traffic. The power state is
 then held. The tiles stay powered and out of reset, ``pwr_req`` stays high,
-and the clamps on the tiles' test outputs are open.
+``STATE`` stays ON, and the clamps on the tiles' test outputs are open.
+``POWER_ON`` must not be written within two ``pclk`` cycles after
+``test_mode`` rises.
+
+A shift leaves every scanned register of each tile whose window is open
+unknown, its weights included, and with ``TOP_CHAINS`` every scanned
+register of the top. After test mode, assert ``rst_n`` and write every
+weight in use before the first vector.
 
 The core clock is ``tclk`` while ``test_se`` is high. When ``test_se``
 falls, ``tclk`` must be low and stopped and ``clk`` must run. A two-stage
@@ -328,7 +347,8 @@ therefore has at least five ``clk`` periods (4.5 ns) to settle, and the
 constraints bound it by 3.6 ns. The channel and window paths from the
 fabric's ``tclk`` registers into the tiles get the same bound in capture
 mode, because ``tclk`` stays stopped from before the fall until ``test_se``
-rises again. It is raised again only after the capture pulse.
+rises again. It is raised again only after the capture pulse. ``rst_n`` in
+test mode does not touch the capture pulses.
 
 Each tile holds a decompressor feeding 64 internal chains through a phase
 shifter, a per-chain mask, an XOR compactor to four bits and a comparator
@@ -338,16 +358,21 @@ shift window are high. The fabric serves the tiles in pattern groups:
 Star (``test_daisy`` = 0)
    ``chan_in`` is registered once and broadcast to the tiles selected by
    ``TEST.GROUP`` (reset 0xFF, every tile), whose window is the registered
-   ``test_se``. ``chan_out`` shows tile ``TEST.OBSERVE``.
+   ``test_se``. Tiles outside ``GROUP`` see 0 on their channels and a closed
+   window. ``chan_out`` shows tile ``TEST.OBSERVE``. At the first shift edge
+   of a pattern the tiles step with the channels registered at the last
+   shift edge before it.
 
 Daisy (``test_daisy`` = 1)
-   ``chan_in`` is registered once and relayed from tile to tile through one
-   register in each, with a window that rides the relay. The window of tile
-   0 is open for the first ``TEST.SHIFT_LEN`` shift cycles, so
-   ``SHIFT_LEN`` is set to the longest chain, and each pattern carries seven
-   cycles of padding after its data with ``test_se`` high throughout. Every
-   tile loads the same pattern and checks the same expected bits, and
-   ``chan_out`` relays the stream, so the results are read from ``FAIL``.
+   ``chan_in`` goes to tile 0 without a register and is relayed from tile to
+   tile through one register in each, with a window that rides the relay.
+   The window of tile 0 is open at the first ``TEST.SHIFT_LEN`` shift edges
+   of each pattern, and the capture pulses restart it. ``SHIFT_LEN`` is set
+   to the longest chain before the first shift edge of a pattern, and each
+   pattern carries seven cycles of padding after its data with ``test_se``
+   high throughout. Every tile loads the same pattern and checks the same
+   expected bits, and ``chan_out`` relays the stream, so the results are
+   read from ``FAIL``.
 
 Top chains (``TEST.TOP_CHAINS`` = 1)
    The top's datapath registers shift in eight chains from ``chan_in[c]``
@@ -389,8 +414,8 @@ of the chains before that cycle's shift edge, so the response to one
 pattern is checked while the next is loaded. A value on ``chan_in`` taken
 at ``tclk`` edge ``n`` is compared in the tiles at edge ``n + 1``, and in
 star its result is on ``chan_out`` after edge ``n + 2``. In daisy, tile
-``t`` compares at edge ``n + 1 + t``, and ``chan_out`` shows the stream
-after edge ``n + 9``. In the tile of this hand-off the chains hold 33 or 34
+``t`` compares at edge ``n + t``, and ``chan_out`` shows the stream after
+edge ``n + 8``. In the tile of this hand-off the chains hold 33 or 34
 flip-flops, so ``SHIFT_LEN`` is 34, and 31 of the 64 chains invert their
 data (tile pass 2, d458ab5).
 

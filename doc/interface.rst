@@ -203,23 +203,26 @@ read-only register is ignored without an error.
    * - 0x004
      - ``CONTROL``
      - RW
-     - ``[0] POWER_ON``, the request to run the tiles. Reset to 0 only when
-       ``rst_n`` and ``presetn`` are asserted together.
+     - ``[0] POWER_ON``, the request to run the tiles. Reset to 0 only by
+       a cold reset.
    * - 0x008
      - ``STATUS``
      - RO
      - ``[2:0] STATE``, ``[4] GOOD`` (``pwr_good`` synchronized),
-       ``[5] RUNNING`` (the ``clk`` domain reports the tiles running)
+       ``[5] RUNNING``, the ``clk`` domain's run acknowledge, synchronized
+       to ``pclk``: 1 from the opening of acceptance until a drain
+       completes or ``rst_n`` asserts
    * - 0x00C
      - ``TEST``
      - RW
      - ``[7:0] GROUP`` (reset 0xFF), ``[10:8] OBSERVE``, ``[12] MASK_LOAD``,
-       ``[13] TOP_CHAINS``, ``[23:16] SHIFT_LEN``. Reset by ``presetn``.
+       ``[13] TOP_CHAINS``, ``[23:16] SHIFT_LEN``. Reset to 0x0000_00FF by
+       ``presetn``.
    * - 0x010
      - ``FAIL``
      - RO
      - ``[7:0]`` sticky fail of each tile, as gathered by the compare ring,
-       synchronized to ``pclk``. Cleared by ``trst_n``.
+       synchronized to ``pclk``. Cleared by ``trst_n`` (see Resets).
 
 ``STATE`` encodings:
 
@@ -229,15 +232,17 @@ read-only register is ignored without an error.
  0         OFF          ``pwr_req`` low, tiles isolated and in reset
  1         UP_WAIT      ``pwr_req`` high, waiting for ``pwr_good``
  2         UP_RUN       asking the ``clk`` domain to reset and start the tiles
- 3         ON           tiles running, acceptance open
+ 3         ON           tiles running, acceptance open except while
+                        ``rst_n`` alone is asserted or the tile reset
+                        that follows its release runs
  4         DOWN_DRAIN   asking the ``clk`` domain to stop and drain
  5         DOWN_WAIT    ``pwr_req`` low, waiting for ``pwr_good`` to fall
 ========  ===========  =====================================================
 
 A read of ``STATUS`` returns the state at the ``pclk`` edge that ends the
-access. ``CONTROL`` is read back as written. An APB write never meets a status
-update on the same bit, since no register bit is both written by APB and
-updated by the hardware.
+access. Bits without a field read 0 and ignore writes. An APB write never
+meets a status update on the same bit, since no register bit is both written
+by APB and updated by the hardware.
 
 Power control
 -------------
@@ -250,7 +255,8 @@ is already in effect starts nothing.
 Power-up, from OFF with ``POWER_ON`` = 1:
 
 #. If the synchronized ``pwr_good`` is still high from an earlier cycle, the
-   controller waits in OFF until it falls.
+   controller waits in OFF until it falls. ``POWER_ON`` written 0 during
+   this wait cancels the power-up.
 #. ``pwr_req`` rises (UP_WAIT). The controller waits for the synchronized
    ``pwr_good`` to rise.
 #. It raises the run request to the ``clk`` domain (UP_RUN). The ``clk``
@@ -273,8 +279,12 @@ results. Acceptance closes in the ``clk`` domain itself, and the acknowledge
 is given only after the close, so no indication from before the request is
 acted upon.
 
-While the state is not ON, ``act_ready`` and ``wt_ready`` are low. The
-result queue is empty in every state but ON and DOWN_DRAIN, so ``res_valid``
+``act_ready`` and ``wt_ready`` are low in OFF, UP_WAIT and DOWN_WAIT.
+Acceptance opens in UP_RUN, shortly before ``STATE`` reads ON, and closes
+within three ``clk`` cycles after ``STATE`` reads DOWN_DRAIN. The ``clk``
+domain samples the run request through a two-stage synchronizer that
+``rst_n`` does not clear, and it never opens acceptance while the request it
+samples is low. The result queue is empty in every state but ON and DOWN_DRAIN, so ``res_valid``
 is low while the tiles are off or in reset. APB answers in every state. The partial-sum clamps open only for a valid
 result while the tiles run. The clamps on the tiles' test outputs open only
 while ``test_mode`` is high.
@@ -309,19 +319,31 @@ synchronizer in its own clock domain.
        After release, if the state is ON, the ``clk`` domain repeats the
        16-cycle tile reset, then opens the clamps and acceptance, so
        ``act_ready`` rises between 18 and 32 ``clk`` cycles after ``rst_n``
-       rises.
+       rises. In test mode ``rst_n`` leaves the tiles running and their
+       test state as it is until test mode ends, and that state is
+       undefined afterwards.
    * - ``presetn``
      - Resets the APB interface and the ``TEST`` register. ``apb_pready`` is
        low while it is asserted. Traffic on the ``clk`` ports, the power
        state, ``pwr_req`` and ``CONTROL`` are not affected. An access in the
        first ``pclk`` cycle after release completes normally.
    * - ``trst_n``
-     - Resets the channel fabric, the window generator, the compare ring
-       collector, ``chan_out`` and the ``FAIL`` bits. Functional traffic is
-       not affected.
-   * - ``rst_n`` and ``presetn`` together
+     - Resets the star channel and window registers of the channel fabric,
+       the compare ring collector, ``chan_out`` and the ``FAIL`` bits.
+       Functional traffic is not affected. The fabric's registers take
+       ``trst_n`` through a ``tclk`` synchronizer as a synchronous reset,
+       and ``tclk`` runs only in shift. So at the first ``tclk`` edge after
+       ``trst_n`` asserts the tiles still step with the fabric's earlier
+       values, and the star channels and window of the first two ``tclk``
+       edges after ``trst_n`` rises are ignored, the first shift after a
+       cold reset included. ``FAIL`` clears at the next core clock edge (a
+       ``clk`` edge outside test mode, a shift edge in test mode) and reads
+       0 two ``pclk`` edges later.
+   * - ``rst_n`` and ``presetn`` both low
      - Cold reset: the power controller returns to OFF with ``pwr_req`` low
-       and ``POWER_ON`` = 0.
+       and ``POWER_ON`` = 0. A cold reset is any time at which ``rst_n``
+       and ``presetn`` are both low, in whichever order they assert and
+       release.
 
 At power-on, ``rst_n``, ``trst_n`` and ``presetn`` are asserted together as a
 cold reset and held until each of ``clk``, ``tclk`` and ``pclk`` has had two
@@ -336,7 +358,18 @@ Test
 Test mode is entered with ``test_mode`` high, after the tiles have been powered
 up through APB and with no traffic. In test mode the power state is held: the
 tiles stay powered, their reset is released, and the clamps on their test
-outputs are open. ``pwr_req`` stays high.
+outputs are open. ``pwr_req`` stays high. The power controller sees
+``test_mode`` through a two-stage ``pclk`` synchronizer and takes no step
+while it reads high, so ``STATE`` stays ON and a write of ``POWER_ON`` = 0 in
+test mode starts the power-down once test mode has ended. Such a write must
+not complete within two ``pclk`` cycles after ``test_mode`` rises, since the
+power-down could then begin before the state is held.
+
+A shift leaves every scanned register of each tile whose window is open
+unknown, its weights included, and with ``TOP_CHAINS`` every scanned register
+of the top (the input, skew spine, stall and output queue registers). After
+test mode, assert ``rst_n`` and write every weight in use before the first
+vector.
 
 The core clock of the tiles and of the top's datapath is ``clk`` outside test
 mode. In test mode it is ``tclk`` while ``test_se`` is high. After
@@ -364,17 +397,27 @@ chosen by ``test_daisy``.
 Star (``test_daisy`` = 0)
    ``chan_in`` is registered once and broadcast to every tile in
    ``TEST.GROUP``. A tile's shift window is ``test_se``, registered alike,
-   for a tile in the group and 0 for the others. ``chan_out`` is the
-   registered ``chan_out`` of tile ``TEST.OBSERVE``.
+   for a tile in the group. Tiles outside ``GROUP`` see 0 on their channels
+   and a closed window. ``chan_out`` is the registered ``chan_out`` of tile
+   ``TEST.OBSERVE``. The star registers keep their values while ``tclk`` is
+   stopped, so at the first shift edge of a pattern or of a test session the
+   tiles of the group step with the channels and window registered at the
+   last shift edge before it (0 and a closed window after ``trst_n``).
 
 Daisy (``test_daisy`` = 1)
-   ``chan_in`` is registered once and sent to tile 0, and each tile relays its
+   ``chan_in`` goes to tile 0 without a register, and each tile relays its
    channels and window to the next after one register. The window of tile 0
-   is high for the first ``TEST.SHIFT_LEN`` ``tclk`` cycles in which the
-   registered ``test_se`` is high. Tile ``t`` sees the stream ``t`` cycles
-   after tile 0, so a daisy pattern carries seven cycles of padding after its
-   data, with ``test_se`` high throughout. ``chan_out`` is the registered
-   ``chan_out`` of tile 7.
+   is high at the first ``TEST.SHIFT_LEN`` shift edges of each pattern. Its
+   counter runs on the core clock and restarts at every core clock edge with
+   ``test_se`` low, so at the two capture pulses between patterns and at
+   every ``clk`` edge outside test mode. Tile ``t`` steps at shift edges
+   ``t + 1`` to ``t + SHIFT_LEN`` of a pattern, on the channels presented
+   before edges 1 to ``SHIFT_LEN``. A daisy pattern therefore carries seven
+   cycles of padding after its data, with ``test_se`` high throughout. The
+   relays hold closed windows at the first shift edge of a pattern or test
+   session, so nothing from before it is stepped. ``chan_out`` is the
+   registered ``chan_out`` of tile 7. ``SHIFT_LEN`` is written only before
+   the first shift edge of a pattern.
 
 With ``TEST.TOP_CHAINS`` = 1 the top's own chains shift, with scan inputs
 ``chan_in[7:0]``, and ``chan_out`` shows their outputs. The tiles' windows are
@@ -464,8 +507,13 @@ Requests that meet
    * - ``POWER_ON`` = 1 before ``pwr_good`` has fallen
      - ``pwr_req`` rises only after ``pwr_good`` is seen low
    * - ``rst_n`` during a power sequence
-     - the sequence waits and completes after release, ``pwr_req`` keeps its
-       value
+     - The steps that wait on the ``clk`` domain (UP_RUN to ON, DOWN_DRAIN to
+       DOWN_WAIT) wait for the release, unless the ``clk`` domain had
+       answered before ``rst_n`` asserted. The other steps go on, and the
+       power controller, ``pwr_req`` and ``POWER_ON`` are not reset.
+   * - ``POWER_ON`` = 0 written in test mode
+     - ``STATE`` stays ON and ``pwr_req`` high, and the power-down begins
+       when test mode ends
    * - APB write of ``TEST`` in test mode with ``test_se`` low, or with
        ``tclk`` running or starting within 4 ns of the write
      - not allowed, the fabric's behaviour is then undefined
@@ -481,8 +529,7 @@ The testbench checks the cluster at its ports against this specification. The
 after ``rst_n`` is not specified, so the 16-cycle tile reset is seen at the
 ports only through that window. The behaviour of the cluster is not specified
 while ``test_se`` is high with ``test_mode`` low, or in test mode while vectors
-or weight beats are in the pipeline or operands are offered. A weight whose
-beat was still on its way when test mode was entered is unknown afterwards.
+or weight beats are in the pipeline or operands are offered.
 A load of a tile's datapath register outside a valid slice, as at a tile reset
 during a stall, is not seen at the ports, because these registers reach them
 only through valid results and each stage is loaded for a slice before that
