@@ -121,7 +121,8 @@ cluster-route: $(CLUSTER_BUILD)/6_route.odb $(CLUSTER_BUILD)/reports/6_route.png
 # round's result with its own extraction, since the wires that the first
 # round adds have no parasitics in its session. A router stop on a pin
 # without an access point (DRT-1231) names the pin, whose net the next
-# attempt clears and routes afresh.
+# attempt clears and routes afresh. Three clean runs stopped there once or
+# twice on pins of the skew spine, so the rule allows four attempts.
 $(CLUSTER_BUILD)/6_route.spef: $(CLUSTER_BUILD)/6_route.odb
 $(CLUSTER_BUILD)/6_eco_route.spef: $(CLUSTER_BUILD)/6_eco_route.odb
 
@@ -138,13 +139,13 @@ CLUSTER_ECO_THREADS := 6
 define cluster_eco_route
 	@mkdir -p $(CLUSTER_LOGS)
 	@echo "cluster: $(2)_route"
-	@for attempt in 1 2 3; do \
+	@for attempt in 1 2 3 4; do \
 	  log=$(CLUSTER_LOGS)/$(2)_route.log; \
 	  if $(STAGE_TIME) $(CLUSTER_LOGS)/$(2)_route.$$attempt.time env CLUSTER_ECO_ROUND=$(1) CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) \
 	    FLOW_THREADS=$(CLUSTER_ECO_THREADS) openroad -no_init -exit -threads $(CLUSTER_ECO_THREADS) flow/cluster/eco_route.tcl > $$log 2>&1; then break; fi; \
 	  cp $$log $$log.$$attempt; \
 	  pins=$$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' $$log); \
-	  if [ $$attempt = 3 ] || [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
+	  if [ $$attempt = 4 ] || [ -z "$$pins" ]; then tail -n 30 $$log; exit 1; fi; \
 	  echo "$$pins" >> $(CLUSTER_BUILD)/reports/$(2)_clear.txt; \
 	  echo "cluster: $(2)_route again, with the net of $$pins cleared"; \
 	done
