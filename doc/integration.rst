@@ -327,7 +327,10 @@ Test access
 -----------
 
 Test mode is entered with ``test_mode`` high, after the tiles have been
-powered up through APB (state ON) and with no traffic. The power state is
+powered up through APB (state ON), with no traffic and while
+``STATUS.RUNNING`` reads 1, so not during the tile reset that follows
+``rst_n``. Between two test sessions ``clk`` runs for at least eight cycles
+outside test mode, which the ``rst_n`` after each session gives. The power state is
 then held. The tiles stay powered and out of reset, ``pwr_req`` stays high,
 ``STATE`` stays ON, and the clamps on the tiles' test outputs are open.
 ``POWER_ON`` must not be written within two ``pclk`` cycles after

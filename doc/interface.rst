@@ -356,7 +356,8 @@ Test
 ----
 
 Test mode is entered with ``test_mode`` high, after the tiles have been powered
-up through APB and with no traffic. In test mode the power state is held: the
+up through APB, with no traffic and while ``STATUS.RUNNING`` reads 1, so not
+during the tile reset that follows ``rst_n``. In test mode the power state is held: the
 tiles stay powered, their reset is released, and the clamps on their test
 outputs are open. ``pwr_req`` stays high. The power controller sees
 ``test_mode`` through a two-stage ``pclk`` synchronizer and takes no step
@@ -413,9 +414,11 @@ Daisy (``test_daisy`` = 1)
    every ``clk`` edge outside test mode. Tile ``t`` steps at shift edges
    ``t + 1`` to ``t + SHIFT_LEN`` of a pattern, on the channels presented
    before edges 1 to ``SHIFT_LEN``. A daisy pattern therefore carries seven
-   cycles of padding after its data, with ``test_se`` high throughout. The
-   relays hold closed windows at the first shift edge of a pattern or test
-   session, so nothing from before it is stepped. ``chan_out`` is the
+   cycles of padding after its data, with ``test_se`` high throughout. Every
+   window is closed outside test mode, so the relays hold closed windows at
+   the first shift edge of a test session once ``clk`` has run for eight
+   cycles outside test mode, and at the first shift edge of every later
+   pattern. Nothing from before is then stepped. ``chan_out`` is the
    registered ``chan_out`` of tile 7. ``SHIFT_LEN`` is written only before
    the first shift edge of a pattern.
 
@@ -518,8 +521,8 @@ Requests that meet
        ``tclk`` running or starting within 4 ns of the write
      - not allowed, the fabric's behaviour is then undefined
    * - ``FAIL`` read while the ring collects
-     - returns the bits at the edge that ends the access, bits only rise
-       until ``trst_n``
+     - returns the synchronized bits as they stand before the ``pclk`` edge
+       that ends the setup phase, bits only rise until ``trst_n``
 
 Verification
 ------------

@@ -57,7 +57,10 @@ module ct_channel_fabric (
   // In daisy mode a tile's channels come from the clamp of its west
   // neighbour with no register between, as the relay register sits in the
   // tile. Tile 0 takes chan_in unregistered, so that tile 7 steps at the
-  // seventh edge after tile 0 and seven cycles of padding suffice.
+  // seventh edge after tile 0 and seven cycles of padding suffice. Every
+  // window is closed outside test mode, where se_q still holds the last
+  // shift edge's value, so that the clk edges between two test sessions
+  // flush the window relays.
   for (genvar t = 0; t < 8; t++) begin : g_tile
     logic [7:0] relay;
     logic relay_window;
@@ -71,7 +74,7 @@ module ct_channel_fabric (
     end
 
     assign tile_chan_in[t] = test_daisy ? relay : chan_q & {8{group[t]}};
-    assign tile_win_in[t] = ~top_chains & (test_daisy ? relay_window : se_q & group[t]);
+    assign tile_win_in[t] = test_mode & ~top_chains & (test_daisy ? relay_window : se_q & group[t]);
   end
 
   assign test_mask_load = mask_load & test_mode;
