@@ -246,3 +246,50 @@ reviewer who had only the requirements and the changed plan.
        structure can only move towards reset.
      - cluster gate-level runs on the synthesized netlist (12 of 12); the
        next whole sign-off run
+
+Review of the port-level repairs
+--------------------------------
+
+Four defects seen at the ports of release 1.1 were mended in the top: the
+run request synchronizer and the ``test_se`` synchronizer no longer take
+``rst_n``, the daisy window restarts at every capture and tile 0 takes
+``chan_in`` without a register, and the power controller holds its state in
+test mode. One reviewer who had no part in the repairs worked them through
+with the requirements, the plan, the changed RTL and the interface, by
+reasoning and with simulations of its own. Randomized power sequences
+(``POWER_ON`` writes, ``rst_n`` and ``presetn`` pulses, slow ``pwr_good``)
+showed no vector accepted and no result delivered with ``pwr_req`` low, and
+no deadlock. The findings:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 8 35 30 22
+
+   * - id
+     - severity
+     - failing case
+     - fix
+     - covered by
+   * - P1
+     - high
+     - A star session, then a daisy session with ``test_daisy`` raised
+       together with ``test_mode``. The star window register ``se_q`` keeps
+       the last shift edge's 1, every functional ``clk`` edge loaded it into
+       the tiles' window relays, and tiles 1 to 7 stepped ``20 + t`` times
+       in the daisy pattern and failed falsely.
+     - Every tile window is gated by ``test_mode``, so the ``clk`` edges
+       between two sessions flush the relays.
+     - bench run ``daisy``
+   * - P2
+     - medium
+     - Test mode entered during the 16-cycle tile reset after ``rst_n``:
+       the tile reset copies move only on core clock edges, so the tiles
+       are still reset at the first shift edge and step once less.
+     - The interface requires entry while ``STATUS.RUNNING`` reads 1.
+     - none, a rule for the tester
+   * - P3
+     - low
+     - A ``FAIL`` read returns the bits before the edge that ends the setup
+       phase, not the access, as the meeting-requests table said.
+     - The table says so.
+     - none, a statement of the interface
