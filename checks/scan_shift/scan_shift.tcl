@@ -36,8 +36,8 @@ set chains [dict create]
 set file [open $chain_report]
 set line_number 0
 while {[gets $file line] >= 0} {
-  if {![regexp {^chain \d+ length (\d+) link u_test/g_chain\\\[(\d+)\\\]\.u_link\.u_buffer first (\S+) last \S+$} \
-      $line -> length input first]} {
+  if {![regexp {^chain \d+ length (\d+) link u_test/g_chain\\\[(\d+)\\\]\.u_link\.u_buffer first (\S+) last (\S+)$} \
+      $line -> length input first last]} {
     puts "scan_shift: FAIL, unparsed line in $chain_report: $line"
     exit 1
   }
@@ -45,7 +45,7 @@ while {[gets $file line] >= 0} {
     puts "scan_shift: FAIL, link $input appears twice in $chain_report"
     exit 1
   }
-  dict set chains $input [list $length $first $line_number]
+  dict set chains $input [list $length $first $last]
   if {$line_number == $flip_line} {
     set flip_input $input
     set flip_length $length
@@ -80,6 +80,58 @@ if {[string first $flip_flop $netlist] < 0} {
   puts "scan_shift: FAIL, the netlist has no flop $flip_flop"
   exit 1
 }
+
+# chain order
+# Each chain is followed from its link back through the SI pins and any
+# buffers to the phase shifter, and must give the report's length, first and
+# last flop. The daisy bench reads every flop after each capture.
+if {$mode eq "daisy"} {
+  set drivers [dict create]
+  set scan_inputs [dict create]
+  set masters [dict create]
+  foreach {- master name pins} [regexp -all -inline {\n\s*(\w+)\s+(\\\S+ |\w+)\s*\(([^;]*)\);} $netlist] {
+    if {[string match SDFH* $master]} {
+      lassign {SI QN} input output
+    } elseif {[regexp {^(BUF|HB)} $master]} {
+      lassign {A Y} input output
+    } else {
+      continue
+    }
+    set connections [dict create]
+    foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)} $pins] {
+      dict set connections $pin $net
+    }
+    if {![dict exists $connections $input] || ![dict exists $connections $output]} {
+      puts "scan_shift: FAIL, unparsed instance $name in $tile_netlist"
+      exit 1
+    }
+    dict set drivers [dict get $connections $output] $name
+    dict set scan_inputs $name [dict get $connections $input]
+    dict set masters $name $master
+  }
+
+  set order {}
+  foreach input [lsort -integer [dict keys $chains]] {
+    lassign [dict get $chains $input] length first last
+    set link [verilog_name "u_test/g_chain\[$input\].u_link.u_buffer"]
+    set net [dict get $scan_inputs $link]
+    set flops {}
+    while {[dict exists $drivers $net] && [llength $flops] <= $length} {
+      set driver [dict get $drivers $net]
+      if {[string match SDFH* [dict get $masters $driver]]} {
+        set flops [linsert $flops 0 $driver]
+      }
+      set net [dict get $scan_inputs $driver]
+    }
+    if {[llength $flops] != $length || [lindex $flops 0] ne [verilog_name $first]
+        || [lindex $flops end] ne [verilog_name $last]} {
+      puts "scan_shift: FAIL, chain $input traces to [llength $flops] flops from [lindex $flops 0], the report gives $length from $first"
+      exit 1
+    }
+    lappend order {*}$flops
+  }
+  puts "scan_shift: traced [llength $order] flops in [dict size $chains] chains"
+}
 unset netlist
 
 set file [open $work/scan_shift.svh w]
@@ -102,7 +154,7 @@ if {$mode eq "tile"} {
   set netlist [read $file_netlist]
   close $file_netlist
   set held {}
-  foreach {- net} [regexp -all -inline {u_clamp_\w+\.g_bit\[\d+\]\.u_and\s+\(\.A\([^)]*\),\s*\.B\(\s*(\\\S+ |\w+)\s*\)} $netlist] {
+  foreach {- net} [regexp -all -inline {u_clamp_\w+\.g_bit\[\d+\]\.u_and\s+\(\s*\.A\([^)]*\),\s*\.B\(\s*(\\\S+ |\w+)\s*\)} $netlist] {
     if {$net ni $held} {
       lappend held $net
     }
@@ -122,6 +174,17 @@ if {$mode eq "tile"} {
   }
   puts $file "`define HELD_COUNT [llength $held]"
   puts $file "`define HELD_NETS {[join $references {, }]}"
+
+  # every flop of every tile, chain by chain from the first, the last flop
+  # of chain 63 in the top bit
+  puts $file "`define STATE_BITS [llength $order]"
+  for {set tile 0} {$tile < 8} {incr tile} {
+    set references {}
+    foreach flop [lreverse $order] {
+      lappend references "dut.[verilog_name "g_tile\[$tile\].u_tile"].${flop}.QN"
+    }
+    puts $file "`define TILE_STATE_$tile {[join $references {, }]}"
+  }
 }
 close $file
 
