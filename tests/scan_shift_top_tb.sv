@@ -205,17 +205,27 @@ module scan_shift_top_tb;
       held_errors++;
   endfunction
 
+  // tclk rises only to shift, or in the cold reset
+  int clock_errors = 0;
+
+  always @(posedge tclk)
+    if (trst_n !== 1'b0 && (test_mode !== 1'b1 || test_se !== 1'b1)) begin
+      clock_errors++;
+      fail($sformatf("tclk rose with test_mode %b test_se %b", test_mode, test_se));
+    end
+
   // One window of shift edges. A chain of n flops takes a bit at an edge and
   // hands it to the chan_out register n edges later, inverted when n is odd.
-  // clk stays stopped, so the fall of test_se releases no capture pulse and
-  // the chains keep their contents from one window to the next.
+  // Each window is a test session of its own with clk stopped, so test_mode
+  // and test_se rise and fall together, no capture pulse is released, and the
+  // chains keep their contents from one window to the next.
   logic [7:0] sent [$];
   int bit_checks [CHANNELS];
 
   task automatic window(bit daisy, int edges);
     test_daisy = daisy;
-    test_mode = 1;
     #(DRIVE);
+    test_mode = 1;
     test_se = 1;
     #(DRIVE);
     held_at_start = {`HELD_NETS};
@@ -242,8 +252,8 @@ module scan_shift_top_tb;
     @(negedge tclk);
     #(DRIVE);
     test_se = 0;
-    #(DRIVE);
     test_mode = 0;
+    #(DRIVE);
     test_daisy = 0;
   endtask
 
@@ -258,14 +268,16 @@ module scan_shift_top_tb;
     void'($urandom(29));
     start = $realtime;
 
-    // cold reset, then the tiles powered up through APB
+    // Cold reset with every clock running, then the tiles powered up through
+    // APB. After it tclk rises only to shift, so the tclk domain leaves reset
+    // at the first shift edges.
+    tclk_run = 1;
     repeat (8) @(posedge pclk);
+    tclk_run = 0;
+    @(negedge tclk);
     rst_n = 1;
     presetn = 1;
     trst_n = 1;
-    tclk_run = 1;
-    repeat (4) @(posedge pclk);
-    tclk_run = 0;
     apb_write(CONTROL_ADDRESS, 32'h1);
     for (int i = 0; i < 200; i++) begin
       apb_read(STATUS_ADDRESS, status);
@@ -306,8 +318,8 @@ module scan_shift_top_tb;
     if (errors == 0)
       $display("scan_shift: PASS");
     else
-      $display("scan_shift: FAIL, %0d errors: %0d bits wrong at chan_out, %0d edges that moved a held net",
-               errors, shift_errors, held_errors);
+      $display("scan_shift: FAIL, %0d errors: %0d bits wrong at chan_out, %0d edges that moved a held net, %0d edges outside shift",
+               errors, shift_errors, held_errors, clock_errors);
     $finish;
   end
 
