@@ -114,6 +114,10 @@ if {$mode eq "daisy"} {
   foreach input [lsort -integer [dict keys $chains]] {
     lassign [dict get $chains $input] length first last
     set link [verilog_name "u_test/g_chain\[$input\].u_link.u_buffer"]
+    if {![dict exists $scan_inputs $link]} {
+      puts "scan_shift: FAIL, the link buffer of chain $input is not a buffer in $tile_netlist"
+      exit 1
+    }
     set net [dict get $scan_inputs $link]
     set flops {}
     while {[dict exists $drivers $net] && [llength $flops] <= $length} {
