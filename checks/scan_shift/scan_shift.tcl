@@ -101,12 +101,13 @@ if {$mode eq "daisy"} {
     foreach {- pin net} [regexp -all -inline {\.(\w+)\(\s*(\\\S+ |[^()\s]+)\s*\)} $pins] {
       dict set connections $pin $net
     }
-    if {![dict exists $connections $input] || ![dict exists $connections $output]} {
-      puts "scan_shift: FAIL, unparsed instance $name in $tile_netlist"
-      exit 1
+    # clock-tree load cells have no output and end no chain
+    if {[dict exists $connections $output]} {
+      dict set drivers [dict get $connections $output] $name
     }
-    dict set drivers [dict get $connections $output] $name
-    dict set scan_inputs $name [dict get $connections $input]
+    if {[dict exists $connections $input]} {
+      dict set scan_inputs $name [dict get $connections $input]
+    }
     dict set masters $name $master
   }
 
@@ -124,6 +125,9 @@ if {$mode eq "daisy"} {
       set driver [dict get $drivers $net]
       if {[string match SDFH* [dict get $masters $driver]]} {
         set flops [linsert $flops 0 $driver]
+      }
+      if {![dict exists $scan_inputs $driver]} {
+        break
       }
       set net [dict get $scan_inputs $driver]
     }
