@@ -279,8 +279,9 @@ module ct_cluster_tb;
   int pwr_req_falls = 0;
   int presetn_edges = 100;
   int presetn_low_edges = 0;
-  int regulator_up_ns = 300;
-  int regulator_down_ns = 400;
+  realtime regulator_up_ns = 300.0;
+  realtime regulator_down_ns = 400.0;
+  bit power_down_begun = 0;
   bit observed_states [6] = '{default: 0};
 
   function automatic bit pipeline_empty();
@@ -366,6 +367,8 @@ module ct_cluster_tb;
           if (res_valid !== 1'b0)
             fail("res_valid is high while the tiles are not powered");
         end
+        if (power_down_begun && ready)
+          fail("ready is high after the power-down has begun");
 
         advance = occupancy_after[2] <= 1;
         case (acceptance)
@@ -562,19 +565,24 @@ module ct_cluster_tb;
   end
 
   // regulator, pwr_good follows pwr_req after a delay
+  // A delay of zero still leaves 1 ps, so that the check on the rise of
+  // pwr_req sees pwr_good as it was.
   initial begin
-    int held_ns = 0;
     forever begin
-      #10;
-      if ((pwr_req === 1'b1) != pwr_good) begin
-        held_ns += 10;
-        if (held_ns >= (pwr_req === 1'b1 ? regulator_up_ns : regulator_down_ns)) begin
-          pwr_good = pwr_req === 1'b1;
-          held_ns = 0;
-        end
-      end else begin
-        held_ns = 0;
-      end
+      bit target;
+      realtime delay_ns;
+      wait ((pwr_req === 1'b1) != pwr_good);
+      target = pwr_req === 1'b1;
+      delay_ns = target ? regulator_up_ns : regulator_down_ns;
+      if (delay_ns < 0.001)
+        delay_ns = 0.001;
+      fork
+        #(delay_ns);
+        wait ((pwr_req === 1'b1) != target);
+      join_any
+      disable fork;
+      if ((pwr_req === 1'b1) == target)
+        pwr_good = target;
     end
   end
 
@@ -586,7 +594,6 @@ module ct_cluster_tb;
   logic tile_window [TILE_COUNT];
   logic [7:0] fabric_channel = '0;
   logic fabric_enable = 0;
-  logic daisy_window = 0;
   int window_count = 0;
   logic [7:0] observed_channel = '0;
   logic [7:0] observed_known = '0;
@@ -656,16 +663,23 @@ module ct_cluster_tb;
       tiles[t] = tile_forget(tiles[t]);
   endfunction
 
+  // In daisy mode tile 0 takes chan_in and its window straight from the
+  // fabric, with no register. The window counts core clock edges with
+  // test_se high, and every other core clock edge clears it.
   function automatic logic tile_window_in(int t);
     if (test_top_chains)
       return t > 0 && test_daisy ? tile_window[t-1] : 1'b0;
     if (!test_daisy)
       return fabric_enable && test_group[t];
-    return t == 0 ? daisy_window : tile_window[t-1];
+    if (t == 0)
+      return test_se === 1'b1 && window_count < int'(test_shift_length);
+    return tile_window[t-1];
   endfunction
 
   function automatic logic [7:0] tile_channel_in(int t);
-    return !test_daisy || t == 0 ? fabric_channel : tile_channel[t-1];
+    if (!test_daisy)
+      return fabric_channel;
+    return t == 0 ? chan_in : tile_channel[t-1];
   endfunction
 
   function automatic logic [7:0] tile_known_in(int t);
@@ -768,30 +782,23 @@ module ct_cluster_tb;
     if (channel_history.size() > 12)
       void'(channel_history.pop_back());
 
-    if (core)
+    if (core) begin
       tile_edge(1);
-    else if (!test_mode)
+      if (window_count < 1000)
+        window_count++;
+    end else if (!test_mode) begin
       for (int t = 0; t < TILE_COUNT; t++) begin
         tile_window[t] = 0;
         tile_channel_known[t] = '0;
       end
+    end
 
     if (fabric_reset) begin
       fabric_channel = '0;
       fabric_enable = 0;
-      daisy_window = 0;
-      window_count = 0;
     end else begin
       fabric_channel = chan_in;
       fabric_enable = test_se;
-      if (test_se) begin
-        daisy_window = window_count < int'(test_shift_length);
-        if (window_count < 1000)
-          window_count++;
-      end else begin
-        daisy_window = 0;
-        window_count = 0;
-      end
     end
     trst_second = trst_first;
     trst_first = trst_n;
@@ -892,6 +899,7 @@ module ct_cluster_tb;
         acceptance = OPENING;
     end else begin
       state_on_known = 0;
+      release_window = 0;
       if (acceptance != CLOSED)
         acceptance = LOOSE;
     end
@@ -946,7 +954,9 @@ module ct_cluster_tb;
     apb_check(STATUS_ADDRESS, 32'h0, STATUS_FIELDS);
   endtask
 
+  // every clock runs through the cold reset, and tclk stops after it
   task automatic cold_reset();
+    tclk_run = 1;
     cold_reset_active = 1;
     power_down_requested = 1;
     rst_n = 0;
@@ -971,6 +981,7 @@ module ct_cluster_tb;
     trst_n = 1;
     repeat (4) @(posedge pclk);
     cold_reset_active = 0;
+    stop_tclk();
   endtask
 
   // traffic source and sink
@@ -1131,14 +1142,49 @@ module ct_cluster_tb;
     #(CLK_DRIVE);
     test_daisy = daisy;
     test_mode = 1;
+    window_count = 0;
     repeat (4) @(posedge clk);
     @(negedge clk);
     #(CLK_DRIVE);
     test_se = 1;
     repeat (2) @(posedge clk);
     channel_checks = 1;
+    if (!daisy && fabric_enable)
+      refresh_star_sample();
     if (!daisy && chains_calibrated)
       flush_chains();
+  endtask
+
+  // tclk stays stopped between test sessions, so the star fabric still holds
+  // the last sample of the previous session with its registered test_se
+  // high, and the group steps it at the first shift edge. One edge with
+  // GROUP at 0 replaces it by a sample that fits the tiles as they are now.
+  task automatic refresh_star_sample();
+    logic [7:0] group = test_group;
+    logic [2:0] observe = test_observe;
+    logic mask_load = test_mask_load;
+    logic top_chains = test_top_chains;
+    logic [7:0] shift_length = test_shift_length;
+    logic [3:0] known;
+    int reference = reference_tile();
+    write_test_register(8'h00, observe, mask_load, top_chains, shift_length);
+    chan_in = {tile_response(tile_test[reference], chain_shape[reference], known), 4'h0};
+    tclk_run = 1;
+    @(posedge tclk);
+    #(TCLK_DRIVE);
+    tclk_run = 0;
+    @(negedge tclk);
+    #(1.0);
+    write_test_register(group, observe, mask_load, top_chains, shift_length);
+  endtask
+
+  // launch and capture pulses, exactly two, which the daisy relays show
+  task automatic capture_pulses();
+    repeat (12) @(posedge clk);
+    tile_edge(0);
+    forget_chains();
+    tile_edge(0);
+    window_count = 0;
   endtask
 
   // the fall of test_se releases a launch and a capture pulse on clk
@@ -1147,16 +1193,10 @@ module ct_cluster_tb;
     @(negedge clk);
     #(CLK_DRIVE);
     test_se = 0;
-    repeat (12) @(posedge clk);
-
-    // launch and capture pulses, exactly two, which the daisy relays show
-    tile_edge(0);
-    forget_chains();
-    tile_edge(0);
+    capture_pulses();
   endtask
 
-  task automatic capture();
-    drop_scan_enable();
+  task automatic raise_scan_enable();
     @(negedge clk);
     #(CLK_DRIVE);
     test_se = 1;
@@ -1165,30 +1205,73 @@ module ct_cluster_tb;
       flush_chains();
   endtask
 
+  task automatic capture();
+    drop_scan_enable();
+    raise_scan_enable();
+  endtask
+
+  // tclk stays stopped once test_mode has fallen, and the functional clock
+  // then moves the relays and windows. test_daisy is held until the next
+  // session.
   task automatic exit_test();
     drop_scan_enable();
     @(negedge clk);
     #(CLK_DRIVE);
     test_mode = 0;
     chan_in = '0;
-    repeat (4) @(posedge clk);
-    tclk_run = 1;
-    repeat (3) @(posedge tclk);
+    repeat (10) @(posedge clk);
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      tile_window[t] = 0;
+      tile_channel_known[t] = '0;
+    end
+    window_count = 0;
   endtask
 
   // In test mode the core clock is tclk while test_se is high, so rst_n
-  // with tclk stopped gives the relays no edge. The controller's own
-  // assertion is off while rst_n is low, and the low time covers the
-  // synchronizer's view of test_se falling.
-  task automatic reset_in_shift();
-    @(negedge clk);
-    #(CLK_DRIVE);
+  // with tclk stopped gives the tiles no edge. It must not be taken for a
+  // fall of test_se, which would release capture pulses with test_se high.
+  task automatic reset_in_shift(int low_cycles);
+    stop_tclk();
+    @(posedge clk);
+    #(0.3);
     rst_n = 0;
-    repeat (12) @(posedge clk);
-    @(negedge clk);
-    #(CLK_DRIVE);
+    repeat (low_cycles) @(posedge clk);
+    #(0.3);
     rst_n = 1;
-    repeat (4) @(posedge clk);
+    repeat (12) @(posedge clk);
+    #(CLK_DRIVE);
+  endtask
+
+  // A capture soon after a short rst_n: test_se falls 2.5 clk cycles after
+  // rst_n asserted, once it is released, and the tiles still get exactly
+  // two pulses.
+  task automatic capture_after_reset(int low_cycles);
+    realtime period_ns = real'(clk_high_ps + clk_low_ps) / 1000.0;
+    realtime asserted_ns;
+    stop_tclk();
+    @(posedge clk);
+    #(0.3);
+    rst_n = 0;
+    asserted_ns = $realtime;
+    repeat (low_cycles) @(posedge clk);
+    #(0.3);
+    rst_n = 1;
+    #(asserted_ns + 2.5 * period_ns - $realtime);
+    test_se = 0;
+    capture_pulses();
+    raise_scan_enable();
+  endtask
+
+  task automatic trst_pulse();
+    tclk_run = 1;
+    @(posedge tclk);
+    #(1.3);
+    trst_n = 0;
+    repeat (3) @(posedge tclk);
+    #(2.2);
+    trst_n = 1;
+    repeat (4) @(posedge tclk);
+    stop_tclk();
   endtask
 
   function automatic int reference_tile();
@@ -1562,13 +1645,7 @@ module ct_cluster_tb;
 
     recover_after_test();
     reset_tile_tests();
-    @(posedge tclk);
-    #(1.3);
-    trst_n = 0;
-    repeat (3) @(posedge tclk);
-    #(2.2);
-    trst_n = 1;
-    repeat (4) @(posedge tclk);
+    trst_pulse();
     check_fail_register(8'h00);
     chains_calibrated = 1;
   endtask
@@ -2047,12 +2124,7 @@ module ct_cluster_tb;
     load_weights();
     start_traffic(80, 40, 70);
     cycles(100);
-    @(posedge tclk);
-    #(1.3);
-    trst_n = 0;
-    repeat (3) @(posedge tclk);
-    #(2.2);
-    trst_n = 1;
+    trst_pulse();
     cycles(100);
     check_fail_register(8'h00);
     stop_traffic();
@@ -2078,11 +2150,18 @@ module ct_cluster_tb;
     #(CLK_DRIVE);
     test_mode = 0;
     channel_checks = 0;
+    for (int t = 0; t < TILE_COUNT; t++) begin
+      tile_window[t] = 0;
+      tile_channel_known[t] = '0;
+    end
+
+    // the tclk domain leaves its reset on tclk edges of its own
     tclk_run = 1;
     repeat (4) @(posedge tclk);
     #(1.0);
     trst_n = 1;
     repeat (4) @(posedge tclk);
+    stop_tclk();
     check_fail_register(8'h00);
     tiles_lost = 0;
     recover_after_test();
@@ -2269,6 +2348,57 @@ module ct_cluster_tb;
       fail("bench error: the regulator fell before the request");
     power_up();
     traffic_then_drain(100);
+
+    // CONTROL = 0 written in rst_n, which is released at every clk cycle
+    // from nine before to nine after the pclk edge that completes the write
+    note("CONTROL = 0 written in rst_n, release swept");
+    regulator_up_ns = 0.0;
+    regulator_down_ns = 20.0;
+    for (int offset = -9; offset <= 9; offset++)
+      power_down_in_reset(offset);
+    power_up();
+    traffic_then_drain(100);
+  endtask
+
+  // rst_n alone with vectors streaming, and a write of CONTROL = 0 that
+  // starts while it is low. rst_n is released offset clk cycles after the
+  // pclk edge that completes the write, or before it where negative.
+  task automatic power_down_in_reset(int offset);
+    realtime period_ns = real'(clk_high_ps + clk_low_ps) / 1000.0;
+    realtime complete_ns;
+    note($sformatf("rst_n released %0d clk cycles from the edge that completes the write", offset));
+    power_up();
+    load_weights();
+    start_traffic(100, 0, 100);
+    cycles(30);
+    @(posedge pclk);
+    #(PCLK_DRIVE);
+    cycles(2);
+    rst_n = 0;
+    fork
+      write_control(0);
+      begin
+        @(posedge pclk);
+        complete_ns = $realtime + 4 * PCLK_HALF;
+        #(complete_ns + offset * period_ns - $realtime);
+        @(posedge clk);
+        #(0.3);
+        rst_n = 1;
+      end
+
+      // The state leaves ON at the pclk edge after the write, and the clk
+      // domain closes acceptance within four clk edges of it.
+      begin
+        repeat (4) @(posedge pclk);
+        repeat (4) @(posedge clk);
+        power_down_begun = 1;
+      end
+    join
+    wait_for_state(STATE_OFF);
+    power_down_begun = 0;
+    stop_traffic(.patience(0), .ports_closed(1));
+    if (expected_results.size() != 0)
+      fail($sformatf("results were lost in a power-down with rst_n released at %0d clk cycles", offset));
   endtask
 
   typedef struct {
@@ -2329,61 +2459,148 @@ module ct_cluster_tb;
     foreach (after_failure[i])
       star_pattern(after_failure[i]);
     check_fail_register(8'h10);
+
+    // short rst_n pulses in shift, and a capture soon after one, on the
+    // tiles that no group left behind
+    write_test_register(8'hA5, 3'd2, 0, 0, 8'd0);
+    enter_test(0);
+    star_burst(20);
+    for (int low = 1; low <= 4; low++)
+      reset_in_shift(low);
+    star_burst(20);
+    capture_after_reset(2);
+    star_burst(20);
+    exit_test();
+    check_fail_register(8'h10);
     $display("star: %0d chan_out compares", channel_compares);
     channel_checks = 0;
 
     recover_after_test();
     check_fail_register(8'h10);
+    power_down_in_test();
   endtask
 
+  // POWER_ON = 0 written in test mode leaves STATE at ON until test mode
+  // ends, and the power-down then runs to OFF
+  task automatic power_down_in_test();
+    bit shifting = 1;
+    bit reported = 0;
+    write_test_register(8'hFF, 3'd3, 0, 0, 8'd0);
+    enter_test(0);
+    star_burst(10);
+    write_control(0);
+    fork
+      begin
+        star_burst(20);
+        capture();
+        star_burst(20);
+        capture();
+        star_burst(20);
+        shifting = 0;
+      end
+      while (shifting) begin
+        logic [31:0] status;
+        apb_read(STATUS_ADDRESS, status);
+        if (!reported && (int'(status[2:0]) != STATE_ON || pwr_req !== 1'b1)) begin
+          fail($sformatf("STATUS.STATE reads %0d and pwr_req is %b in test mode after POWER_ON = 0",
+                         status[2:0], pwr_req));
+          reported = 1;
+        end
+      end
+    join
+    exit_test();
+    channel_checks = 0;
+
+    clear_pipeline(1);
+    acceptance = LOOSE;
+    functional_checks = 1;
+    wait_for_state(STATE_OFF);
+    apb_check(STATUS_ADDRESS, 32'h0, STATUS_FIELDS);
+    if (pwr_req !== 1'b0)
+      fail("pwr_req is still high after the power-down that test mode held");
+
+    // rst_n after test mode, then a power-up and correct results
+    @(posedge clk);
+    #(0.3);
+    rst_n = 0;
+    cycles(4);
+    #(0.2);
+    rst_n = 1;
+    power_up();
+    traffic_then_drain(200);
+  endtask
+
+  // Every daisy pattern is SHIFT_LEN data cycles and seven of padding, and a
+  // session holds several patterns with a capture between them. Tile t steps
+  // at shift edges t + 1 to t + SHIFT_LEN of each pattern.
   task automatic daisy_patterns();
-    // every chain with flip-flops is masked, since a daisy window always follows a capture
+    // a mask load steps nothing but the masks, so the weights survive it
     write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
     enter_test(1);
-    daisy_burst(16, 8, -1, unmatched_chains | flop_chains, 1);
+    daisy_burst(16, 7, -1, unmatched_chains | flop_chains, 1);
     exit_test();
-
-    // a mask load steps nothing but the masks, so the weights survive it
     channel_checks = 0;
     recover_after_test(0);
+
+    // a mask load and four patterns in one session
+    note("daisy: several patterns in one session");
     write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
     enter_test(1);
-    daisy_burst(16, 8, -1, unmatched_chains | flop_chains, 1);
-    exit_test();
-
-    write_test_register(8'hFF, 3'd0, 0, 0, 8'd24);
-    enter_test(1);
-    daisy_burst(24, 8);
-    exit_test();
-
-    write_test_register(8'hFF, 3'd0, 1, 0, 8'd16);
-    enter_test(1);
-    daisy_burst(16, 8);
-    exit_test();
-
-    write_test_register(8'hFF, 3'd0, 0, 0, 8'd40);
-    enter_test(1);
-    daisy_burst(40, 8);
+    daisy_burst(16, 7, -1, unmatched_chains | flop_chains, 1);
     capture();
-    daisy_burst(0, 10);
+    write_test_register(8'hFF, 3'd0, 0, 0, 8'd16);
+    for (int i = 0; i < 3; i++) begin
+      daisy_burst(16, 7);
+      capture();
+    end
+    daisy_burst(16, 7);
     exit_test();
-    enter_test(1);
-    daisy_burst(40, 12);
-    exit_test();
-    for (int t = 1; t < TILE_COUNT; t++)
-      if (tile_test[t] != tile_test[0])
-        fail($sformatf("model error: tile %0d left the pattern", t));
-    check_fail_register(8'h00);
+    if (model_fails() != 8'h00)
+      fail("model error: a clean daisy pattern failed");
 
-    write_test_register(8'hFF, 3'd0, 0, 0, 8'd33);
+    // leaving and entering again, with short rst_n pulses in shift and
+    // captures soon after some of them
+    note("daisy: short rst_n pulses in shift");
     enter_test(1);
-    daisy_burst(33, 30, 20);
-    reset_in_shift();
-    daisy_burst(0, 10);
+    daisy_burst(16, 7);
+    for (int low = 1; low <= 4; low++)
+      reset_in_shift(low);
+    daisy_burst(16, 7);
+    capture_after_reset(1);
+    daisy_burst(16, 7);
+    capture_after_reset(2);
+    daisy_burst(16, 7);
+    capture();
+    daisy_burst(16, 7);
     exit_test();
+
+    // a star pattern on the state that the daisy patterns left, which fails
+    // every tile that did not step exactly SHIFT_LEN times in each
+    note("daisy: a star pattern after the daisy patterns");
+    write_test_register(8'hFF, 3'd5, 0, 0, 8'd16);
+    enter_test(0);
+    star_burst(30);
+    capture();
+    star_burst(20);
+    check_fail_register(8'h00);
+    exit_test();
+
+    // daisy after star, a clean pattern, then one wrong expected bit
+    note("daisy: patterns after a star session");
+    write_test_register(8'hFF, 3'd0, 0, 0, 8'd16);
+    enter_test(1);
+    daisy_burst(16, 7);
+    capture();
+    daisy_burst(16, 7);
+    check_fail_register(8'h00);
+    capture();
+    daisy_burst(16, 7, 3);
+    capture();
+    daisy_burst(16, 7);
     if (model_fails() != 8'hFF)
       fail("model error: the wrong bit did not fail every tile");
     check_fail_register(8'hFF);
+    exit_test();
     $display("daisy: %0d chan_out compares", channel_compares);
     channel_checks = 0;
 
