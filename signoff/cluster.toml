@@ -138,7 +138,7 @@ reason = "test_se rises before the first shift edge and falls five clk periods a
 [[crossing]]
 scheme = "static"
 from = ["test_daisy"]
-reason = "test_daisy holds through a test session and is low outside test"
+reason = "test_daisy holds through a test session and outside shift, as the integration notes require"
 
 [[crossing]]
 scheme = "static"
