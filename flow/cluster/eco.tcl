@@ -62,6 +62,22 @@ foreach chunk [split [string map [list "pin(\"" \x01] $library] \x01] {
     dict set view_setup_of $name [list $rise $fall]
   }
 }
+# A crossing starts at a register that only tclk or pclk clocks. A bound
+# from the clocks themselves would also take chan_in, which is timed against
+# tclk with its input delay and reaches tile 0 without a register in daisy
+# mode, and the input delay would then count against one clk period.
+set clk_registers {}
+foreach register [all_registers -clock clk] {
+  dict set clk_registers [get_full_name $register] 1
+}
+set crossing_sources {}
+foreach register [all_registers -clock {tclk pclk}] {
+  if {![dict exists $clk_registers [get_full_name $register]]} {
+    lappend crossing_sources $register
+  }
+}
+puts "eco: [llength $crossing_sources] registers clocked by tclk or pclk alone"
+
 set tile_test_pins {}
 set bounds 0
 foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
@@ -73,7 +89,7 @@ foreach pin [get_pins -of_objects $tile_cells -filter "direction == input"] {
   lappend tile_test_pins $pin
   foreach edge {rise fall} depth [dict get $depth_of $name] view_setup [dict get $view_setup_of $name] {
     if {$depth eq "-"} continue
-    set_max_delay [expr {909 - $depth + $view_setup}] -ignore_clock_latency -from [get_clocks {tclk pclk}] -${edge}_to $pin
+    set_max_delay [expr {909 - $depth + $view_setup}] -ignore_clock_latency -from $crossing_sources -${edge}_to $pin
     incr bounds
   }
 }
