@@ -47,6 +47,14 @@ made in the build folder and never committed, and failed as below.
        ``wt_data_q[21]`` tied to 0
      - tile: ``chan_out is 26, expected 04 ... chains out of step: 61``, 1234
        errors; daisy: ``FAIL`` = 11111111 in both phases; exit 1
+   * - scan-shift, daisy
+     - the synthesized top of commit 4be176d, whose daisy window restarted
+       only at a ``tclk`` edge with ``test_se`` low, with the placed tile,
+       under the check's session of 16 documented patterns
+     - ``pattern 0, window of tile 0 is 0 before shift edge 1, expected 1``,
+       ``good patterns, 238 steps in every tile, FAIL register 10000000
+       (expected 00000000)``, ``FAIL, 4504 errors: 4123 windows, 307
+       relayed bits, 72 loaded tiles``, exit 1
    * - flat-timing
      - the tile's SS SPEF missing; a cell renamed to ``SDFHx1_ASAP7_75t_Q``;
        lane 3's nets removed from the tile's SPEF
