@@ -311,14 +311,9 @@ resets need no order, and each may be asserted alone:
        not touched. It must not be asserted in test mode.
    * - ``trst_n``
      - The fabric's star channel and window registers, the compare ring
-       collector, ``chan_out`` and ``FAIL`` are reset. Functional traffic is
-       not touched. The fabric takes ``trst_n`` through a ``tclk``
-       synchronizer as a synchronous reset, so the tiles still step with the
-       fabric's earlier values at the first ``tclk`` edge after it asserts,
-       and the star channels of the first two ``tclk`` edges after it rises
-       are ignored, the first shift after a cold reset included. ``FAIL``
-       clears at the next core clock edge and reads 0 two ``pclk`` edges
-       later.
+       collector, ``chan_out`` and ``FAIL`` are reset, through a ``tclk``
+       synchronizer as a synchronous reset at the edges that Test access
+       gives. Functional traffic is not touched.
 
 A reset asserted in the middle of a transfer cancels it, since ready is
 already low at that edge.
@@ -425,7 +420,12 @@ data (tile pass 2, d458ab5).
 In test mode the compare ring runs on the core clock, one load cycle and
 then eight shift cycles, and sets ``FAIL[t]`` for every tile whose sticky
 fail is set. ``FAIL`` is read over APB and cleared by ``trst_n``. A tile's
-own sticky fail is cleared only by the tile reset.
+own sticky fail is cleared only by the tile reset. The fabric takes
+``trst_n`` at ``tclk`` edges, which run only in shift: the first shift edge
+after ``trst_n`` asserts still uses the fabric's earlier values, and the
+star channels of the first two shift edges after it rises are ignored, the
+first shift after a cold reset included. ``FAIL`` clears at the next core
+clock edge and reads 0 two ``pclk`` edges later.
 
 ``TEST`` may be written at any time outside test mode. In test mode it is
 written only while ``test_se`` is high and ``tclk`` is stopped, and
