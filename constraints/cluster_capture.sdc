@@ -22,6 +22,14 @@ set_max_delay 3600 -ignore_clock_latency \
   -from [get_cells {u_channel_fabric.chan_q* u_channel_fabric.se_q*}] \
   -through [get_pins {g_tile*/chan_in[*] g_tile*/chan_win_in}] -to [get_clocks clk]
 
+# The daisy window counter runs on the core clock, so in capture the launch
+# and capture pulses clock it. test_se is low at both pulses and for five clk
+# periods before them, which the launch-gap assertion in the test clock
+# controller checks, and it gates both the counter's next value and tile 0's
+# window. Nothing launched from the counter at a pulse therefore reaches a
+# register, and its paths are false in this mode.
+set_false_path -from [get_cells u_channel_fabric.shift_count*] -to [get_clocks clk]
+
 # ports without a budget in this mode
 # The tester holds the operand, result, channel and apb ports through a
 # capture, and pwr_req is read by the regulator asynchronously, so each is

@@ -133,13 +133,16 @@ global_route -start_incremental
 # estimate the timer gives it no wire at all (EST-0027), so a buffer that
 # the second round's repair_design put on a 200 um wire looked free and was
 # 46 ps late once routed. In the second round every net is estimated from
-# global routing and the extraction is then read again over the estimate,
-# so only the nets that the round adds or changes keep it. The first round
-# cannot do this: insert_buffer stops on SIGFPE in the legalizer once the
+# placement and the extraction is then read again over the estimate, so only
+# the nets that the round adds or changes keep it. The estimate is not taken
+# from global routing, because a cell that the first round resized and moved
+# is not reached by its nets' routes there, and repair_design then stops
+# (RSZ-0074, found route to 5 pins, expected 6). The first round cannot
+# estimate at all: insert_buffer stops on SIGFPE in the legalizer once the
 # estimate is made, and ending the incremental routing for the estimate
 # leaves trees that repair_design cannot rebuild (RSZ-0074).
 if {$round > 1} {
-  estimate_parasitics -global_routing
+  estimate_parasitics -placement
   foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/$source.spef
   }
