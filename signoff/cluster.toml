@@ -124,8 +124,8 @@ reason = "the four-phase run request and its acknowledges, and the sticky fail b
 # test configuration
 [[crossing]]
 scheme = "static"
-from = ["u_apb_regs.group", "u_apb_regs.observe", "u_apb_regs.mask_load", "u_apb_regs.top_chains"]
-reason = "TEST is written outside test mode, or in test mode with test_se high and tclk stopped until one tclk period after the write, as the interface specification requires, so it holds while the fabric, the tiles and the clock gates use it"
+from = ["u_apb_regs.group", "u_apb_regs.observe", "u_apb_regs.mask_load", "u_apb_regs.top_chains", "u_apb_regs.shift_len"]
+reason = "TEST is written outside test mode, or in test mode with test_se high and tclk stopped until one tclk period after the write, as the interface specification requires (SHIFT_LEN only before the first shift edge of a pattern), so it holds while the fabric, the window counter, the tiles and the clock gates use it"
 
 # The SDC bounds test_se in every test mode, so the checker takes it as a
 # synchronous input and finds no crossing into its synchronizer.
@@ -148,7 +148,7 @@ reason = "tclk is stopped while clk runs the core, so the fabric's star channel 
 
 [[crossing]]
 scheme = "static"
-from = ["u_output_queue.g_entry[*].data_q", "u_input.vector_data", "u_skew_spine.g_slice[*].g_step[*].slice_q",
+from = ["u_output_queue.g_entry[*].data_q", "u_skew_spine.g_slice[*].g_step[*].slice_q",
   "u_skew_spine.g_stage[*].g_drop.beat_data_q"]
 to = ["u_channel_fabric.chan_out"]
 modes = ["func", "capture", "tiles_off"]
