@@ -167,11 +167,21 @@ $(eval $(call cluster_stamp,eco2_route,$(CLUSTER_BUILD)/6_eco2.odb $(CLUSTER_BAC
 $(CLUSTER_BUILD)/6_eco2_route.odb: $(CLUSTER_BUILD)/stamps/eco2_route
 	$(call cluster_eco_route,2,6_eco2)
 
-# last markers
-# The nets of any marker that the second round leaves are cleared and
-# routed once more.
+# The third round times the functional mode with its own constraints.
 $(CLUSTER_BUILD)/6_eco2_route.spef: $(CLUSTER_BUILD)/6_eco2_route.odb
-$(eval $(call cluster_stamp,marker_route,$(CLUSTER_BUILD)/6_eco2_route.odb $(CLUSTER_BUILD)/6_eco2_route.spef \
+$(eval $(call cluster_stamp,eco3,$(CLUSTER_BUILD)/6_eco2_route.odb $(CLUSTER_BUILD)/6_eco2_route.spef $(CLUSTER_ECO_INPUTS) \
+  constraints/cluster_func.sdc))
+$(CLUSTER_BUILD)/6_eco3.odb: $(CLUSTER_BUILD)/stamps/eco3
+	$(call cluster_eco,3,6_eco3)
+$(eval $(call cluster_stamp,eco3_route,$(CLUSTER_BUILD)/6_eco3.odb $(CLUSTER_BACKEND) flow/cluster/eco_route.tcl))
+$(CLUSTER_BUILD)/6_eco3_route.odb: $(CLUSTER_BUILD)/stamps/eco3_route
+	$(call cluster_eco_route,3,6_eco3)
+
+# last markers
+# The nets of any marker that the third round leaves are cleared and
+# routed once more.
+$(CLUSTER_BUILD)/6_eco3_route.spef: $(CLUSTER_BUILD)/6_eco3_route.odb
+$(eval $(call cluster_stamp,marker_route,$(CLUSTER_BUILD)/6_eco3_route.odb $(CLUSTER_BUILD)/6_eco3_route.spef \
   $(CLUSTER_BACKEND) flow/cluster/marker_route.tcl))
 $(CLUSTER_BUILD)/6_marker_route.odb: $(CLUSTER_BUILD)/stamps/marker_route
 	$(call cluster_run,CLUSTER_TILE_VIEWS=$(CLUSTER_TILE_VIEWS) FLOW_THREADS=$(CLUSTER_ECO_THREADS) \

@@ -8,12 +8,13 @@ set report_dir $build_dir/reports
 
 # The first round repairs the route stage's database. The second repairs the
 # first round's routed result with its own extraction, because the wires
-# that the first round adds have no parasitics in its session.
+# that the first round adds have no parasitics in its session. The third
+# repairs the second's result in the functional mode alone (see below).
 set round 1
 if {[info exists ::env(CLUSTER_ECO_ROUND)]} {
   set round $::env(CLUSTER_ECO_ROUND)
 }
-set source [expr {$round == 1 ? "6_route" : "6_eco_route"}]
+set source [dict get {1 6_route 2 6_eco_route 3 6_eco2_route} $round]
 set stem [expr {$round == 1 ? "6_eco" : "6_eco$round"}]
 
 read_db $build_dir/$source.odb
@@ -23,7 +24,20 @@ foreach corner {SS FF} {
 }
 set ::clock_tree_built 1
 read_sdc constraints/cluster_clocks.sdc
-read_sdc constraints/cluster_flow.sdc
+# The third round times the functional mode alone, with a setup margin of
+# 30 ps. A session with both corners takes the clk ports' budgets from
+# another reference register than the sign-off's sessions of one corner,
+# 19.3 ps earlier at SS in the layout run of d54b411 (639.0 against
+# 658.3 ps), so the paths from the operand and result inputs to clock-gate
+# enables read -3.1 ps here and -22.4 ps in sign-off's view. In that run
+# every endpoint within 30 ps in this view was such an enable (52 of them).
+if {$round == 3} {
+  read_sdc constraints/cluster_func.sdc
+  set setup_margin 30
+} else {
+  read_sdc constraints/cluster_flow.sdc
+  set setup_margin 0
+}
 set_propagated_clock [all_clocks]
 set_kit_parasitics
 set_routing_layers -signal M2-M7 -clock M4-M7
@@ -190,7 +204,7 @@ close $pin_report
 puts "eco: $pin_buffers tile pins given their own driver"
 
 repair_design -slew_margin 10 -cap_margin 10
-repair_timing -setup -setup_margin 0 -skip_last_gasp -skip_buffer_removal
+repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
 unset_dont_touch $scan_links
 repair_timing -hold -hold_margin 8
 set_dont_touch $scan_links

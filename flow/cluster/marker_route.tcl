@@ -4,7 +4,7 @@ source flow/cluster/summary.tcl
 
 set build_dir build/cluster
 set report_dir $build_dir/reports
-set source $build_dir/6_eco2_route
+set source $build_dir/6_eco3_route
 set stem 6_marker
 
 read_db $source.odb
@@ -21,11 +21,11 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 
 # nets of the last round's markers
-# The second ECO round's router can end with a marker that its own passes
+# The last ECO round's router can end with a marker that its own passes
 # do not clear (an M2 spacing against a tile's pin edge, seen at tile 2 in two
 # clean builds). The wires of every net that a marker names are cleared and
 # the router routes them afresh, as after a stop on DRT-1231.
-set report [open $report_dir/6_eco2_route_drc.rpt]
+set report [open $report_dir/6_eco3_route_drc.rpt]
 set names {}
 set markers 0
 foreach line [split [read $report] \n] {
@@ -62,7 +62,7 @@ puts "marker route: $cleared nets cleared, [llength $names] named by markers"
 if {$cleared == 0} {
   write_db $build_dir/${stem}_route.odb
   file copy -force $source.spef $build_dir/${stem}_route.spef
-  file copy -force $report_dir/6_eco2_route_drc.rpt $report_dir/${stem}_route_drc.rpt
+  file copy -force $report_dir/6_eco3_route_drc.rpt $report_dir/${stem}_route_drc.rpt
 } else {
   detailed_route -output_drc $report_dir/${stem}_route_drc.rpt -droute_end_iter 6 -verbose 1
   check_antennas -report_file $report_dir/${stem}_route_antennas.txt
