@@ -134,6 +134,61 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
 }
 
+# ready reset synchronizer's clock
+# The synchronizer that gates act_ready and wt_ready reaches those ports
+# only through the bound on its output (cluster_clocks.sdc), so the clock
+# tree's pass over the port registers (cts.tcl) does not find it. Beside the
+# ready pins it is clocked early: the sign-off of the layout run of c5c93b8
+# found it 46.1 ps ahead of the port registers' mean at SS, where 45.45 ps
+# is allowed. In the third round it gets a clock buffer of its own when it is
+# more than 20 ps early. The buffer goes in before the parasitics are
+# estimated, which it would otherwise leave inconsistent (EST-0104), and
+# before hold repair, which then sees the later edge.
+if {$round == 3} {
+  set clk_ports [get_ports {act_* wt_* res_*}]
+  set port_registers {}
+  foreach path [find_timing_paths -from $clk_ports -path_delay max -group_path_count 5000 \
+    -endpoint_path_count 1 -unique_paths_to_endpoint] {
+    lappend port_registers [get_cells -of_objects [$path pin]]
+  }
+  foreach path [find_timing_paths -to $clk_ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
+    lappend port_registers [get_cells -of_objects [get_property $path startpoint]]
+  }
+  set arrivals {}
+  foreach cell [lsort -unique $port_registers] {
+    set ref [get_property $cell ref_name]
+    if {$ref eq "ct_tile" || [string match ICG* $ref]} {
+      continue
+    }
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    dict set arrivals [get_full_name $cell] [expr {([clock_pin_arrival $pin clk SS max] + [clock_pin_arrival $pin clk SS min]) / 2.0}]
+  }
+  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+  set ready_buffers 0
+  foreach cell [get_cells u_clock_ctrl.u_ready_reset.sync_q*] {
+    set pin [get_pins -of_objects $cell -filter "is_clock"]
+    if {$pin eq ""} continue
+    set middle [expr {([clock_pin_arrival $pin clk SS max] + [clock_pin_arrival $pin clk SS min]) / 2.0}]
+    puts [format "eco: [get_full_name $cell] clocked at %.1f ps, port registers' mean %.1f ps at SS" $middle $mean]
+    if {$mean - $middle <= 20.0} continue
+    set inst [$block findInst [get_full_name $cell]]
+    set clock_iterm [$inst findITerm CLK]
+    set clock_net [$clock_iterm getNet]
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx4f]] ready_clock_buffer_$ready_buffers]
+    lassign [$inst getLocation] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set buffered [odb::dbNet_create $block ready_clock_net_$ready_buffers]
+    $buffered setSigType CLOCK
+    [$buffer findITerm A] connect $clock_net
+    [$buffer findITerm Y] connect $buffered
+    $clock_iterm disconnect
+    $clock_iterm connect $buffered
+    incr ready_buffers
+  }
+  puts "eco: $ready_buffers clock buffers for the ready reset synchronizer"
+}
+
 # repair
 # Slew and capacitance come first, with a tenth in reserve, since the
 # sign-off found 75 pins over the slew limit on nets that the last ECO had
@@ -202,59 +257,6 @@ foreach tile $pin_tiles {
 }
 close $pin_report
 puts "eco: $pin_buffers tile pins given their own driver"
-
-# ready reset synchronizer's clock
-# The synchronizer that gates act_ready and wt_ready reaches those ports
-# only through the bound on its output (cluster_clocks.sdc), so the clock
-# tree's pass over the port registers (cts.tcl) does not find it. Beside the
-# ready pins it is clocked early: the sign-off of the layout run of c5c93b8
-# found it 46.1 ps ahead of the port registers' mean at SS, where 45.45 ps
-# is allowed. In the third round it gets a clock buffer of its own when it is
-# more than 20 ps early, before hold repair, which then sees the later edge.
-if {$round == 3} {
-  set clk_ports [get_ports {act_* wt_* res_*}]
-  set port_registers {}
-  foreach path [find_timing_paths -from $clk_ports -path_delay max -group_path_count 5000 \
-    -endpoint_path_count 1 -unique_paths_to_endpoint] {
-    lappend port_registers [get_cells -of_objects [$path pin]]
-  }
-  foreach path [find_timing_paths -to $clk_ports -path_delay max -group_path_count 5000 -endpoint_path_count 1] {
-    lappend port_registers [get_cells -of_objects [get_property $path startpoint]]
-  }
-  set arrivals {}
-  foreach cell [lsort -unique $port_registers] {
-    set ref [get_property $cell ref_name]
-    if {$ref eq "ct_tile" || [string match ICG* $ref]} {
-      continue
-    }
-    set pin [get_pins -of_objects $cell -filter "is_clock"]
-    dict set arrivals [get_full_name $cell] [expr {([clock_pin_arrival $pin clk SS max] + [clock_pin_arrival $pin clk SS min]) / 2.0}]
-  }
-  set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-  set ready_buffers 0
-  foreach cell [get_cells u_clock_ctrl.u_ready_reset.sync_q*] {
-    set pin [get_pins -of_objects $cell -filter "is_clock"]
-    if {$pin eq ""} continue
-    set middle [expr {([clock_pin_arrival $pin clk SS max] + [clock_pin_arrival $pin clk SS min]) / 2.0}]
-    puts [format "eco: [get_full_name $cell] clocked at %.1f ps, port registers' mean %.1f ps at SS" $middle $mean]
-    if {$mean - $middle <= 20.0} continue
-    set inst [$block findInst [get_full_name $cell]]
-    set clock_iterm [$inst findITerm CLK]
-    set clock_net [$clock_iterm getNet]
-    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster [kit_cell BUFx4f]] ready_clock_buffer_$ready_buffers]
-    lassign [$inst getLocation] x y
-    $buffer setLocation $x $y
-    $buffer setPlacementStatus PLACED
-    set buffered [odb::dbNet_create $block ready_clock_net_$ready_buffers]
-    $buffered setSigType CLOCK
-    [$buffer findITerm A] connect $clock_net
-    [$buffer findITerm Y] connect $buffered
-    $clock_iterm disconnect
-    $clock_iterm connect $buffered
-    incr ready_buffers
-  }
-  puts "eco: $ready_buffers clock buffers for the ready reset synchronizer"
-}
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin $setup_margin -skip_last_gasp -skip_buffer_removal
