@@ -805,17 +805,29 @@ module ct_cluster_tb;
   end
 
   // APB master
+  // Transfers asked for by concurrent processes take turns in the order
+  // asked. On netlists the STATUS reads during shift in power_down_in_test
+  // otherwise meet the TEST writes of a chain flush and corrupt both.
+  int apb_tickets = 0;
+  int apb_turn = 0;
+
   task automatic apb_transfer(input bit write, input logic [11:0] address, input logic [31:0] data,
                               output logic [31:0] read_data, output bit error, input bit aligned = 0);
     int waits = 0;
-    bit test_write = write && address[11:2] == TEST_ADDRESS[11:2] && test_mode;
-    bit restart = test_write && tclk_run;
+    int ticket = apb_tickets;
+    bit queued = apb_turn != ticket;
+    bit test_write;
+    bit restart;
+    apb_tickets++;
+    wait (apb_turn == ticket);
 
     // in test mode TEST is written with tclk stopped, and tclk runs again no
     // sooner than one period after the edge that completes the write
+    test_write = write && address[11:2] == TEST_ADDRESS[11:2] && test_mode;
+    restart = test_write && tclk_run;
     if (restart)
       stop_tclk();
-    if (!aligned) begin
+    if (!aligned || queued) begin
       @(posedge pclk);
       #(PCLK_DRIVE);
     end
@@ -845,6 +857,7 @@ module ct_cluster_tb;
     apb_psel = 0;
     apb_penable = 0;
     apb_pwrite = 0;
+    apb_turn++;
     if (test_write) begin
       #(TCLK_HALF);
       if (restart)
@@ -1440,6 +1453,16 @@ module ct_cluster_tb;
     int longest = 1;
     bit needed = 0;
     bursts.delete();
+
+    // A tile whose decompressor matches a flushed tile's is flushed as well.
+    // Flushing an observed tile outside the group alone would part it from
+    // the tiles that it matched, and a later group that holds both would
+    // then fail one of them.
+    for (int t = 0; t < TILE_COUNT; t++)
+      for (int u = 0; u < TILE_COUNT; u++)
+        if (flushed[u] && tiles[t].decompressor == tiles[u].decompressor)
+          flushed[t] = 1;
+
     for (int t = 0; t < TILE_COUNT; t++) begin
       masks[t] = tiles[t].mask | unmatched;
       if (flushed[t]) begin
