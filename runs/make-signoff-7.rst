@@ -12,6 +12,44 @@ which adds only the bench's netlist fix, and ``make signoff`` ran from
 make-signoff-6: empty ``HOME``, only ``PATH``, ``FLOW_HOME``, ``PDK_ROOT``
 and ``TMPDIR`` set, 6 threads.
 
+Repairs and their tests
+-----------------------
+
+Four defects of release 1.1 were seen at the ports with inputs that the
+interface specification allows. Each was mended at its cause in the
+always-on top (6085521), and a test was added to the testbench that fails
+on the RTL of release 1.1 and passes on the repaired RTL:
+
+==========================  =============================  ==========================================================
+ defect                      cause and repair               testbench, line on the RTL of release 1.1
+==========================  =============================  ==========================================================
+ ``rst_n`` alone, then       ``u_req_sync`` was cleared     run ``power``, release of ``rst_n`` swept over 19 ``clk``
+ ``POWER_ON`` = 0: a         by ``rst_n`` and read the      offsets around the write: ``ready is high after the
+ vector delivered with       request as low for two edges,  power-down has begun``, and at -5 and -4 cycles
+ ``pwr_req`` low             so IDLE reported a stop. The   ``pwr_req fell with 1 results still to deliver`` and
+                             synchronizer takes no reset,   ``res_valid is high while the tiles are not powered``
+                             and HOLD and OPEN return to
+                             IDLE on a fallen request.
+ daisy: only the first       the window counter restarted   run ``daisy``, several patterns of seven padding cycles
+ pattern after ``trst_n``    only at a ``tclk`` edge with   in one session: ``chan_out is 00, expected d0``, then
+ got a window, and tile 7    ``test_se`` low; ``chan_in``   ``chan_out is 00, expected 3f`` in the star pattern
+ stepped once short          was registered before tile 0.  after the daisy patterns
+                             The counter runs on the core
+                             clock, and tile 0 takes
+                             ``chan_in`` directly.
+ a short ``rst_n`` in test   ``u_se_sync`` was cleared by   runs ``daisy`` and ``star``, ``rst_n`` pulses of 1 to 4
+ mode was taken for a fall   ``rst_n`` and read as a fall   cycles, some with a capture 2.5 cycles after the
+ of ``test_se``              of ``test_se``. It takes no    assertion: ``Assertion failed in
+                             reset.                         ct_cluster_tb.dut.u_clock_ctrl`` (the launch gap)
+ ``POWER_ON`` = 0 in test    the power controller kept      run ``star``: ``STATUS.STATE reads 4 and pwr_req is 1
+ mode moved ``STATE`` on     stepping in test mode. It      in test mode after POWER_ON = 0``
+ with ``pwr_req`` high       holds while the synchronized
+                             ``test_mode`` is high.
+==========================  =============================  ==========================================================
+
+The daisy scan shift simulation, restored to one session of documented
+patterns, fails on the top of release 1.1 (runs/checks.rst).
+
 Fixes since make-signoff-6
 --------------------------
 

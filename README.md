@@ -10,39 +10,39 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster of release 1.1, make-signoff-5 at commit eacc62e](runs/images/cluster_final_7.png)
+![cluster of release 1.2, make-signoff-7 at commit 3e8130c](runs/images/cluster_final_8.png)
 
-Release 1.1 (doc/release-1.1.rst) is commit eacc62e, built by one clean
-`make signoff` from a fresh clone on an empty build folder
-(runs/make-signoff-5.rst, 5 h 50 min, exit status 0). It gave
-`SIGNOFF PASS` at both levels, and every own check passed, flat timing
-included, so the design is **signed off**. Its hand-off views were written
-by `make handoff` at commit b542950, which changes only how the cluster's
-Liberty view is written. The figures below come from that run, beside
-those of release 1.0 (commit 4b36887, make-signoff-4), which failed flat
-timing in capture before the capture bound of 75edd61.
+Release 1.2 (doc/release-1.2.rst) is commit 3e8130c. It mends five defects
+of release 1.1 seen at the ports, in a new layout of both levels built in
+one clone from an empty build folder (runs/make-signoff-6.rst and
+make-signoff-7.rst). Its last `make signoff` gave `SIGNOFF PASS` at both
+levels, and every own check passed, flat timing included, so the design is
+**signed off**. No ECO script or patch of release 1.1's databases exists,
+because the repairs went into the new layout. The figures below come from
+make-signoff-7, beside those of release 1.1 (commit eacc62e, make-signoff-5).
+Hand-off views have not yet been written from the new databases.
 
-| target | limit | release 1.1: one `make signoff`, eacc62e | release 1.0: one `make signoff`, 4b36887 | source |
+| target | limit | release 1.2: make-signoff-7, 3e8130c | release 1.1: make-signoff-5, eacc62e | source |
 |---|---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,037 at placement (8 x 23,126 + 25,029), 238,266 routed (8 x 26,505 + 26,226) | 210,037 at placement, 238,268 routed (8 x 26,505 + 26,228) | stage summaries, runs/index.rst |
+| placed cells, both levels | about 196,000 | 210,076 at placement (8 x 23,126 + 25,068), 237,988 routed (8 x 26,505 + 25,948) | 210,037 at placement, 238,266 routed (8 x 26,505 + 26,226) | stage summaries, runs/index.rst |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | PASS, 26 checks | tile sign-off |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | +2.53 ps, +9.61 ps | tile sign-off |
 | cluster sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | PASS, 28 checks | cluster sign-off |
-| cluster setup at SS, all modes | slack >= 0 | +10.5 ps | +7.2 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +8.0 ps (FF) | +7.9 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup +4.3 ps (func, capture, tiles_off at SS), shift_star +47.3 ps, shift_daisy +83.3 ps; hold +8.0 ps (FF) | setup -39.5 ps (capture at SS), other modes +4.3 ps or more; hold +7.9 ps (FF) | make flat-timing |
+| cluster setup at SS, all modes | slack >= 0 | +16.9 ps | +10.5 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +5.6 ps (FF) | +8.0 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup +4.3 ps (func, capture, tiles_off at SS), shift_star +55.1 ps, shift_daisy +56.2 ps; hold +5.6 ps (FF) | setup +4.3 ps, shift_star +47.3 ps, shift_daisy +83.3 ps; hold +8.0 ps (FF) | make flat-timing |
 | SLVT share of cells | <= 32% | 13.82% at most | 13.82% at most | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | VDD_C 1.79%, VDD_AO 1.97%, VSS 2.10% | make ir-drop |
-| top's share of the drop at workload power | <= 1.6% | 1.57% (VDD_AO) | 1.57% (VDD_AO) | cluster sign-off (ir) |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.82%, VSS 2.02% | VDD_C 1.79%, VDD_AO 1.96%, VSS 2.11% | make ir-drop |
+| top's share of the drop at workload power | <= 1.6% | 1.46% (VDD_AO) | 1.57% (VDD_AO) | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS) | 0.43% (VSS) | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | 1000 | bench run `workload` |
 | clamp simulation | no unknown past a clamp | pass | pass | make clamp-sim |
 | four-state reset check | no unknown control output | pass | pass | make xstate-netlist |
-| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles, top (8 chains of 775 to 776) | pass, the same chains | make scan-shift |
-| testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 | 17 runs on RTL, gatesim 24 of 24 | cluster sign-off |
-| coverage | 90% lines and branches | 98.95% and 98.41% (cluster), 100% (tile) | 98.95% and 98.41% (cluster) | cluster and tile sign-off |
-| mutants | 85% and 70% caught | 29/30 and 17/20 (cluster), 30/30 and 20/20 (tile) | the same | cluster and tile sign-off |
-| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.9 ps, port skew 41.3 ps (clk), tile clock pins 20.3 ps apart at SS | clock slew 37.8 ps, port skew 41.7 ps (clk), tile clock pins 24.9 ps apart at SS | cluster sign-off (clocks), final stage summary |
+| scan shift through every chain | every chain, star and daisy | pass: tile (64 chains of 33 to 34), daisy through 8 tiles in 16 documented patterns of one session, top (8 chains of 775 to 776) | pass, daisy one window per session | make scan-shift |
+| testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 at both levels | 17 runs on RTL, gatesim 24 of 24 | cluster and tile sign-off |
+| coverage | 90% lines and branches | 98.97% and 98.47% (cluster), 100% (tile) | 98.95% and 98.41% (cluster) | cluster and tile sign-off |
+| mutants | 85% and 70% caught | 28/30 and 18/20 (cluster), 30/30 and 20/20 (tile) | 29/30 and 17/20 (cluster) | cluster and tile sign-off |
+| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 36.9 ps, port skew 37.9 ps (clk), tile clock pins 15.1 ps apart at SS (flow) | clock slew 37.9 ps, port skew 41.3 ps, tile clock pins 20.3 ps apart | cluster sign-off (clocks), final stage summary |
 
 ## Status
 
@@ -60,12 +60,30 @@ they held their power-up values until the first clock edge and every
 gate-level run of the cluster stopped there on the tile's Booth-digit
 assertion.
 
+Commits 6085521 and 9c34683 mend five defects seen at the ports of release
+1.1 with inputs that the interface specification allows, all in the top.
+The run request synchronizer takes no `rst_n`, and the run controller goes
+back to IDLE when the request falls before acceptance opens, so a
+power-down that meets the release of `rst_n` no longer drops `pwr_req`
+with a vector in flight. The `test_se` synchronizer takes no `rst_n`, so a
+short `rst_n` in test mode is no longer taken for a fall of `test_se` (two
+extra capture pulses). The daisy window counter runs on the core clock and
+restarts at every capture, and tile 0 takes `chan_in` without a register,
+so every daisy pattern gets its window and seven cycles of padding are
+enough for tile 7. The power controller takes no step in test mode. Every
+tile window is closed outside test mode, so a daisy session after a star
+session no longer steps stale windows (review of the repairs, P1).
+Each repair has a test in the testbench that fails on release 1.1's RTL
+(runs/make-signoff-7.rst lists the lines), and the daisy scan shift
+simulation, the testbench's test exits and its reset in shift now use only
+sequences that the documents allow (runs/checks.rst).
+
 Closed: specification and interface (doc/), design review with its fixes
 and the review of the rebuild (A1 to A8), RTL of both levels at full size
 (`DEPTH` 6), reference model and testbench, UPF, constraints by mode at both
 levels, both levels from RTL to GDS with `SIGNOFF PASS` and every own
-check passing in the clean `make signoff` of release 1.1
-(runs/make-signoff-5.rst), the top's scan insertion (6,205 flops in eight
+check passing in release 1.1 (runs/make-signoff-5.rst) and again, after
+the repairs, in release 1.2 (runs/make-signoff-7.rst), the top's scan insertion (6,205 flops in eight
 chains of 775 to 776), and the project's own checks, each seen to fail on a
 bad input (runs/checks.rst). The rebuild of the top
 (runs/cluster-route-3.rst, cluster-route-4.rst, cluster-signoff-2.rst)
@@ -94,22 +112,21 @@ signoff/pending is empty. Open items that fail no check:
   routes such nets again and cleared it on make-signoff-3's databases. In
   make-signoff-4 and make-signoff-5 the second ECO round left no marker, so
   the stage passed the database on unchanged.
-- The first ECO round's router stops with DRT-1231 on pins of the skew
-  spine that the round did not touch (`slice_q[43]/SI` and `slice_q[21]/D`
-  in make-signoff-3, `slice_q[21]/D` again in make-signoff-4, both again in
-  make-signoff-5). The make rule clears the named net and starts again, at
-  up to three attempts, and each attempt costs about 30 minutes. In
-  make-signoff-5 the third attempt passed, so one more stop would have
-  failed the run.
-- Flow timing against sign-off: repair and the ECO time one superset SDC,
-  because the sign-off installation's `sdc.tcl` refuses a second input delay
-  with a reference pin on a port, so its mode files cannot be loaded as
-  modes of one OpenROAD session. `make cluster-modes` times the final
-  database in each sign-off mode with that mode's own SDC, one session each
-  (on commit 3ae5522 func reads setup +9.3 ps against sign-off's +11.8 ps
-  and hold +7.9 ps at FF against +6.1 ps, and capture and the shift modes
-  agree to 0.1 ps; on 35eb1fb func reads +8.4 against +11.9 ps and hold
-  +7.4 against +7.1 ps).
+- The first ECO round's router stopped with DRT-1231 on pins of the skew
+  spine in make-signoff-3 to -5, costing about 30 minutes an attempt. The
+  make rule clears the named net and starts again, now at up to four
+  attempts. In make-signoff-6 and -7 every ECO route passed at its first
+  attempt.
+- Flow timing against sign-off: repair and the first two ECO rounds time
+  one superset SDC, because the sign-off installation's `sdc.tcl` refuses a
+  second input delay with a reference pin on a port. A session with both
+  corners also refers the clk ports to another register than a session of
+  one corner (639.0 against 658.3 ps at SS in make-signoff-6), so the third
+  ECO round times the functional mode alone with a 30 ps setup margin. The
+  superset SDC does not carry the capture mode's false path on the daisy
+  window counter, so the flow still times it at the clk period.
+  `make cluster-modes` read func -0.6 ps and hold +0.2 ps at FF on the final
+  database of make-signoff-7, where sign-off read +16.9 and +5.6 ps.
 - Tile input edges. The tiles' test and control pins now have their own
   driver beside them, at edges under 60 ps. The weight and activation inputs
   keep edges of up to about 380 ps from the strip. Their flat slack is
@@ -118,20 +135,22 @@ signoff/pending is empty. Open items that fail no check:
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
-- Cluster mutants that survive the bench (29/30 and 17/20), none of them
+- Cluster mutants that survive the bench (28/30 and 18/20), none of them
   visible at the ports as the interface specification defines them: a
-  psum clamp enable stuck at 1 (13; the queue loads only valid results and
-  `res_data` is undefined while `res_valid` is low, and a bench check of the
-  clamp outputs fails sign-off's `design` check, which keeps the bench out
-  of the design; the clamp simulation fails on a final netlist with that
-  enable tied high, runs/checks.rst), the spine's stage-8 clock-gate enable
-  with `~test_se` stuck at 1 (104; test mode with vectors in flight is
-  unspecified), tile 4's valid-gate enable with `~rst_n` stuck at 1 (107; a
-  datapath load outside a valid slice, stated in the interface's
-  Verification section), and bit 2 of the tile-reset hold count's next value
-  inverted (111; it still counts through 16 values, so the tile reset lasts
-  16 cycles and the design does not change, which the mutant run's prover
-  left undecided).
+  psum clamp enable stuck at 1 (13; `res_data` is undefined while
+  `res_valid` is low, and the clamp simulation fails on a final netlist with
+  that enable tied high, runs/checks.rst), the clock multiplexer's inverted
+  select stuck at 1 (20; it lets the gated `clk` through during shift, where
+  the gate is closed because `test_se` rises only after the capture pulses),
+  the spine's stage-8 clock-gate enable with `~test_se` stuck at 1 (105;
+  test mode with vectors in flight is unspecified), and tile 4's valid-gate
+  enable with `~rst_n` stuck at 1 (109; a datapath load outside a valid
+  slice, stated in the interface's Verification section). Survivor 20 was
+  caught before the repairs only through the spurious capture pulses that a
+  short `rst_n` in test mode released.
+- Test mode must be entered while `STATUS.RUNNING` reads 1: entered during
+  the tile reset that follows `rst_n`, the tiles are still reset at the
+  first shift edge (review of the repairs, P2, a rule for the tester).
 
 ## Use
 
@@ -141,7 +160,7 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 59f60ee ran it in 10.8 minutes with an empty HOME, with nothing beside it |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 3e8130c ran it in 8.4 minutes with an empty HOME, beside one ECO route |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
 | `make signoff` | both levels to GDS with the top's two ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists; the tile's sign-off runs beside the top's flow and the own checks beside the top's sign-off (since commit 28cc1ff, which took that part from about 100 to 55 minutes); every step runs after a failing one, and the run ends with a table of stage times (about 5.5 hours; outside CI) |
