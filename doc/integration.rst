@@ -10,7 +10,9 @@ specification.
 
 Both blocks in this hand-off passed their whole sign-off runs. The views
 of release 1.1 come from the final databases of its clean run, in which
-every own check passed too. Figures are
+every own check passed too. Release 1.1's RTL still has the defects that
+release 1.2 mends (doc/release-1.2.rst), and no views have yet been
+written from release 1.2. Figures are
 cited by the short names of these run records:
 
 .. list-table::

@@ -1,30 +1,27 @@
 Release 1.2
 ===========
 
-Release 1.2 of the Radome-CT compute-tile cluster is commit 3e8130c. Its
-layout of both levels was built in one clone from an empty build folder
-(runs/make-signoff-6.rst), and its last ``make signoff`` ran from 07:53 to
-08:37 UTC with exit status 0 (runs/make-signoff-7.rst). Every stage was
-made by ``make`` from committed files, and a stage whose inputs had not
-changed since an earlier commit was kept by its content stamp.
+Release 1.2 of the Radome-CT compute-tile cluster is commit 3e8130c.
 
 Status
 ------
 
-The design is signed off. ``SIGNOFF PASS tile: 26 passed`` and ``SIGNOFF
-PASS cluster: 28 passed`` (lock not applicable in the clone; ``signoff
-lock`` passes in the repository), and every own check passes: the top's
-floorplan check, the four-state reset check, the clamp simulation, scan
-shift through every chain, flat timing in every mode at SS and FF, the SLVT
-share and IR drop over both levels. Hand-off views have not been written
-from this release's databases. Open items that fail no check are listed in
-the README.
+The release is not signed off, because no single ``make signoff`` of
+3e8130c has yet rebuilt both levels from a clean checkout. Its layout was
+built by several ``make`` runs of one clone (runs/make-signoff-6.rst and
+make-signoff-7.rst), each stage from committed files, and a stage whose
+inputs had not changed since an earlier commit was kept by its content
+stamp. In the last of those runs ``SIGNOFF PASS tile: 26 passed`` and
+``SIGNOFF PASS cluster: 28 passed`` (lock not applicable in the clone;
+``signoff lock`` passes in the repository), and every own check passed.
+Hand-off views have not been written from this release's databases. Open
+items are listed in the README.
 
 Figures
 -------
 
 =========================================  ==============================
- target                                     release 1.2
+ target                                     make-signoff-7
 =========================================  ==============================
  placed cells, both levels                  237,988 (8 x 26,505 + 25,948)
  tile setup at SS, hold at FF               +2.53 ps, +9.61 ps
