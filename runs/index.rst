@@ -62,6 +62,8 @@ informational.
  make-signoff-6      cluster    sign-off     c5c93b8    +17.9        0           +5.3         0       0                     25,946 own, FAIL clocks
  make-signoff-7      tile       sign-off     3e8130c    +2.5         0           +9.6         0       0                     26,505, PASS
  make-signoff-7      cluster    sign-off     3e8130c    +16.9        0           +5.6         0       0                     25,948 own, PASS
+ make-signoff-8      tile       sign-off     3e8130c    +2.5         0           +9.6         0       0                     26,505, PASS
+ make-signoff-8      cluster    sign-off     3e8130c    +22.5        0           +7.5         0       0                     25,978 own, PASS
 ==================  =========  ===========  =========  ===========  ==========  ===========  ======  ====================  ==============================
 
 Records: sizing.rst (the choice of ``DEPTH``), tile-place-d6.rst,
@@ -118,8 +120,10 @@ sign-off and the checks after the capture bound of attempt 7
 (cluster-flat-1.rst). Rows make-signoff-5 are the clean run at eacc62e, the
 first in which both levels and every own check pass (make-signoff-5.rst,
 release 1.1). Rows make-signoff-6 are the layout rebuilt for the port-level
-repairs (make-signoff-6.rst), and rows make-signoff-7 its continuation,
-release 1.2 (make-signoff-7.rst).
+repairs (make-signoff-6.rst), and rows make-signoff-7 its continuation
+(make-signoff-7.rst). Rows make-signoff-8 are the clean run of 3e8130c,
+release 1.2, in which both levels and every own check pass; its top holds
++5.75 ps at SS in the shift modes (make-signoff-8.rst).
 
 The run tile-place-d4 was made on the first RTL at ``DEPTH`` 4, before it was
 committed; the RTL that landed already had ``DEPTH`` 6 and the selected-weight
