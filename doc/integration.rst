@@ -9,10 +9,9 @@ specification, and the floorplan, power grid and clocking in the
 specification.
 
 Both blocks in this hand-off passed their whole sign-off runs. The views
-of release 1.1 come from the final databases of its clean run, in which
-every own check passed too. Release 1.1's RTL still has the defects that
-release 1.2 mends (doc/release-1.2.rst), and no views have yet been
-written from release 1.2. Figures are
+are those of release 1.2 (commit 3e8130c), written by ``make handoff`` from
+the final databases of its clean run, make-signoff-8, in which every own
+check passed too. Figures are
 cited by the short names of these run records:
 
 .. list-table::
@@ -52,9 +51,15 @@ cited by the short names of these run records:
      - SIGNOFF PASS at both levels, flat timing fails in capture (earlier
        hand-off)
    * - release 1.1
-     - Make signoff at commit eacc62e (the clean run whose databases are
-       handed off, views written by ``make handoff`` at b542950)
+     - Make signoff at commit eacc62e (the clean run of the earlier
+       hand-off, views written by ``make handoff`` at b542950)
      - eacc62e
+     - SIGNOFF PASS at both levels, own checks pass
+   * - release 1.2
+     - Make signoff at commit 3e8130c, make-signoff-8 (the clean run whose
+       databases are handed off, views written by ``make handoff`` in the
+       same clone)
+     - 3e8130c
      - SIGNOFF PASS at both levels, own checks pass
    * - signoff 28cc1ff
      - Cluster: the top's ECO against flat timing, attempt 7 (``make
@@ -261,25 +266,25 @@ every clock.
 The chip's registers that meet the operand and result ports should see
 their clock at the top's mean arrival, so that the budgets hold as written.
 The block's Liberty view carries the insertion delay in its arcs. The
-figures below are from the final database of signoff 28cc1ff with its
+figures below are from the final database of release 1.2 with its
 extraction. The final stage's summary gives the ranges, and the sign-off
 run gives the mean over the top's registers:
 
 =====================================  ================  ================
  clk insertion delay (ps)               SS                FF
 =====================================  ================  ================
- pin to the top's registers, mean       615.3             374.9
- pin to the top's registers, range      604.7 to 694.3    366.4 to 423.0
- pin to the tile clock pins             409.4 to 429.9    249.2 to 268.3
- spread over the eight tile pins        20.4              19.1
+ pin to the top's registers, mean       589.5             357.8
+ pin to the top's registers, range      575.3 to 674.9    347.5 to 404.7
+ pin to the tile clock pins             389.5 to 404.1    237.7 to 250.2
+ spread over the eight tile pins        14.6              12.5
  tile pin to the tile's registers       227.2             133.8
- top's registers against the tiles'     -2.3              0.0
+ top's registers against the tiles'     -8.5              -5.6
 =====================================  ================  ================
 
-Every register on a ``clk`` port path lies within 42.1 ps of the mean at SS
+Every register on a ``clk`` port path lies within 38.2 ps of the mean at SS
 (window 45.45 ps, 5% of the period). The sign-off run gives the mean
-insertion of ``tclk`` as 546.6 ps at SS and 330.2 ps at FF in func, and of
-``pclk`` as 67.0 ps and 41.4 ps.
+insertion of ``tclk`` as 557.6 ps at SS and 337.5 ps at FF in func, and of
+``pclk`` as 62.2 ps and 36.8 ps.
 
 Resets
 ------
@@ -441,8 +446,9 @@ Hand-off views
 --------------
 
 ``make handoff`` gathers the views of both levels from their final
-databases into build/handoff/tile and build/handoff/cluster. Corners are
-the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
+databases into build/handoff/tile and build/handoff/cluster. The views of
+this hand-off were written from make-signoff-8's final databases, at
+commit 3e8130c. Corners are the kit's SS (0.63 V, 100 C), TT (0.70 V, 25 C) and FF (0.77 V, 0 C). Each
 Liberty view is written in a session that holds its own corner only,
 because with several corners loaded every model takes the slow corner's
 clock-to-output.
@@ -511,28 +517,30 @@ the mode files.
 Tile view against flat timing
 -----------------------------
 
-The top of signoff 28cc1ff was timed with every tile flat (netlist and SPEF)
-and through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and capture,
-setup at SS and hold at FF, and the slack compared at every tile port
-(checks/flat_timing/boundary.tcl, which is not part of ``make signoff`` and
-was run separately on that build). A difference over 5 ps fails. Only the 256
+The top of make-signoff-8 was timed with every tile flat (netlist and
+SPEF) and through ``ct_tile_SS.lib`` and ``ct_tile_FF.lib``, in func and
+capture, setup at SS and hold at FF, and the slack compared at every tile
+port (checks/flat_timing/boundary.tcl, which is not part of ``make
+signoff`` and was run after it in the same clone). A difference over 5 ps
+fails, and the check fails on 89 of the worst endpoints. Only the 256
 partial sums out of tile 7 agree at setup, within 3.0 ps. The worst pins of
 each class, in ps:
 
 ==============================================  ===============  ========  =========  ============  =========
  path, at the pin                                check            flat      Liberty    difference    edge
 ==============================================  ===============  ========  =========  ============  =========
- fabric (tclk) to tile 1 ``chan_in[0]``          func, SS         +9.0      +232.4     -223.4        25
- spine to tile 1 ``wt_data[11]``                 func, SS         +108.3    +196.1     -87.8         379
- spine to tile 1 ``wt_we``                       func, SS         +110.3    +155.5     -45.2         136
- tile 3 to tile 4 ``psum_in[201]``               func, SS         +375.0    +409.6     -34.6         28
- tile 0 ``rst_n``                                func, SS         +277.1    +303.5     -26.4         19
- tile 7 ``psum_out[133]`` to output queue        func, SS         +549.0    +551.9     -2.9          9
- tile 3 to tile 4 ``psum_in[127]``               func, FF hold    +69.8     +86.1      -16.3         9
- tile 7 ``psum_out[186]`` to output queue        func, FF hold    +17.6     +26.1      -8.4          5
- APB to tile 0 ``test_mask_load``                capture, SS      +80.4     +282.9     -202.6        13
- spine to tile 0 ``wt_we``                       capture, SS      +233.2    +195.4     +37.9         76
- tile 0 ``chan_out[7]`` to the fabric            capture, SS      +186.1    +75.1      +111.0        12
+ fabric (tclk) to tile 0 ``chan_in[7]``          func, SS         +44.0     +267.0     -223.0        22
+ spine to tile 1 ``wt_data[7]``                  func, SS         +99.1     +189.0     -89.9         393
+ spine to tile 6 ``wt_we``                       func, SS         +89.5     +135.5     -46.0         140
+ tile 1 to tile 2 ``psum_in[179]``               func, SS         +376.4    +407.2     -30.8         28
+ tile 7 ``rst_n``                                func, SS         +278.6    +295.6     -17.1         17
+ tile 7 ``psum_out[158]`` to output queue        func, SS         +548.7    +551.6     -3.0          9
+ operand port ``act_valid``                      func, SS         +39.8     +23.2      +16.6
+ tile 3 to tile 4 ``psum_in[127]``               func, FF hold    +58.4     +74.6      -16.2         9
+ tile 7 ``psum_out[206]`` to output queue        func, FF hold    +15.5     +23.7      -8.2          5
+ APB to tile 7 ``test_mask_load``                capture, SS      +132.5    +338.1     -205.7        14
+ spine to tile 7 ``wt_we``                       capture, SS      +213.1    +186.4     +26.7         131
+ tile 7 ``chan_out[7]`` to the fabric            capture, SS      +275.0    +49.6      +225.4        15
 ==============================================  ===============  ========  =========  ============  =========
 
 The causes, traced on the first build (clock trace, 127c2af), still hold:
@@ -544,28 +552,29 @@ The causes, traced on the first build (clock trace, 127c2af), still hold:
    are derated by the top, so tile 7's outputs agree within 3 ps at setup.
 #. The view's setup and hold values are scalars taken with an ideal edge at
    the pin, while the top drives some tile inputs with slow edges (the last
-   column, up to 608 ps at tile 0's ``chan_in[5]``). Sign-off does not judge
-   a block's input edges.
+   column). Sign-off does not judge a block's input edges.
 #. A bound with ``-ignore_clock_latency`` into a tile (the crossings between
    ``clk``, ``tclk`` and ``pclk``) loses the tile's clock insertion in the
    flat view only, so through the view the top gains about 200 to 230 ps.
-   The flat figure holds: tile 1's ``chan_in[0]`` keeps 9.0 ps of its
-   909 ps bound in func, where the view reads 232.4 ps.
+   The flat figure holds: tile 0's ``chan_in[7]`` keeps 44.0 ps of its
+   909 ps bound in func, where the view reads 267.0 ps.
 #. Each view has one clock-to-output table, the late one, which also serves
    early paths, so hold out of tile 7 and between tiles reads 8 to 16 ps
    better through the view at FF.
 #. With the tiles flat, ``at_mean_arrival`` takes its reference register
-   from the tiles too (587.3 ps at SS against 610.3 ps over the top's own),
-   and every port path moves by the difference (22.3 ps here). The flat
-   timing check therefore takes the reference over the top's registers, as
-   sign-off does, and then reads sign-off's port slacks.
+   from the tiles too (573.0 ps at SS against 589.2 ps over the top's own),
+   and every port path moves by about that difference (16.6 ps at the
+   operand ports here). The flat timing check therefore takes the reference
+   over the top's registers, as sign-off does, and then reads sign-off's
+   port slacks. boundary.tcl takes it over every register, so its operand
+   port rows show the difference.
 #. In capture the view covers ``test_mode`` free, while the flat session
-   holds it at 1, so ``wt_we`` reads up to 38 ps worse through the view.
+   holds it at 1, so ``wt_we`` reads up to 27 ps worse through the view.
    This errs on the safe side, as do the tiles' channel outputs in capture,
-   up to 111 ps worse through the view, whose cause was not traced.
+   up to 225 ps worse through the view, whose cause was not traced.
 
-The view is therefore optimistic at tile inputs, by up to 88 ps at SS where
-the top drives a slow edge, by about 30 to 35 ps between tiles for want of the
+The view is therefore optimistic at tile inputs, by up to 90 ps at SS where
+the top drives a slow edge, by about 31 ps between tiles for want of the
 derate, and at hold by 8 to 16 ps at FF. Paths across the tile boundary are
 judged flat by the project's check, and the crossings into the tiles must
 meet their bounds there. The cluster's ports meet the top's own registers,
@@ -583,16 +592,11 @@ beside it. Each of the 104 pins ``chan_in``, ``chan_win_in`` and
 each edge: one ``clk`` period (909 ps), less the routed tile's depth behind
 the pin at SS with the late derate and a 60 ps edge at the pin (the tile
 stage ``make tile-pin-depth``, report ``8_pin_depth_SS.txt``), plus the
-view's setup value at the pin, which the timer takes off again. In its
-second round the nets that the first round added or changed are timed from
-global routing, every other net from extraction. A single bound shortened
-by the tile's latest insertion and a derate on its input budget (629.8 ps,
-commit 35eb1fb) read tile 0's ``chan_win_in`` 72 ps worse than flat timing
-and tile 7's ``chan_in`` pins as failing where flat timing passes; the
-per-pin bound read the first of these 8.4 ps worse than flat timing, most
-of it from the 60 ps edge that the depth assumes (runs/cluster-flat-1.rst,
-attempts 5 and 6). The figures of flat timing on the current flow are in
-the README. Attempt 7 (commits e83df9a and 75edd61) left the ECO as it
-was and bounds the paths from the fabric's ``tclk`` registers into the
-tiles in capture by the 3.6 ns of the test sequence, after which flat
-timing passes in every mode (signoff 28cc1ff).
+view's setup value at the pin, which the timer takes off again. A single
+bound for every pin misjudges pins by up to 72 ps against flat timing
+(runs/cluster-flat-1.rst). In the second round the nets that the first
+round added or changed are timed from global routing, every other net from
+extraction, and the third round times the functional mode alone with a
+30 ps setup margin. The constraints bound the paths from the fabric's
+``tclk`` registers into the tiles in capture by the 3.6 ns of the test
+sequence. The figures of flat timing are in the README.

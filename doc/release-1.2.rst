@@ -6,33 +6,33 @@ Release 1.2 of the Radome-CT compute-tile cluster is commit 3e8130c.
 Status
 ------
 
-The release is not signed off, because no single ``make signoff`` of
-3e8130c has yet rebuilt both levels from a clean checkout. Its layout was
-built by several ``make`` runs of one clone (runs/make-signoff-6.rst and
-make-signoff-7.rst), each stage from committed files, and a stage whose
-inputs had not changed since an earlier commit was kept by its content
-stamp. In the last of those runs ``SIGNOFF PASS tile: 26 passed`` and
-``SIGNOFF PASS cluster: 28 passed`` (lock not applicable in the clone;
-``signoff lock`` passes in the repository), and every own check passed.
-Hand-off views have not been written from this release's databases. Open
-items are listed in the README.
+The release is signed off. One ``make signoff`` of 3e8130c from a clean
+checkout with an empty build folder (runs/make-signoff-8.rst) gave ``SIGNOFF
+PASS tile: 26 passed`` and ``SIGNOFF PASS cluster: 28 passed`` (lock not
+applicable in the clone; ``signoff lock`` passes in the repository), and
+every own check passed: the top's floorplan check, the four-state reset
+check, the clamp simulation, scan shift through every chain, flat timing in
+every mode at SS and FF, the SLVT share and IR drop over both levels. The
+hand-off views were written by ``make handoff`` from that run's final
+databases. Open items are listed in the README.
 
 Figures
 -------
 
 =========================================  ==============================
- target                                     make-signoff-7
+ target                                     make-signoff-8
 =========================================  ==============================
- placed cells, both levels                  237,988 (8 x 26,505 + 25,948)
+ placed cells, both levels                  238,018 (8 x 26,505 + 25,978)
  tile setup at SS, hold at FF               +2.53 ps, +9.61 ps
- top setup at SS, hold at FF, all modes     +16.9 ps, +5.6 ps
+ top setup at SS, all modes                 +22.5 ps
+ top hold, all modes                        +5.75 ps (SS), +7.47 ps (FF)
  flat timing, every mode                    setup +4.3 ps (SS), hold
-                                            +5.6 ps (FF)
+                                            +5.8 ps (SS), +7.5 ps (FF)
  SLVT share                                 13.82% at most
- IR drop at 1.25 times, both levels         VDD_C 1.79%, VDD_AO 1.82%,
+ IR drop at 1.25 times, both levels         VDD_C 1.79%, VDD_AO 1.81%,
                                             VSS 2.02%
  throughput                                 1000 results per 1000 cycles
- power at the workload, TT                  115.47 mW
+ power at the workload, TT                  115.46 mW
 =========================================  ==============================
 
 Changes from release 1.1

@@ -10,28 +10,26 @@ vector and delivers one result of eight 32-bit sums per cycle at 1.1 GHz
 (`DEPTH` 6, 384 multiply-accumulates per cycle), in ASAP7 at SS
 (0.63 V, 100 C).
 
-![cluster of release 1.2, make-signoff-7 at commit 3e8130c](runs/images/cluster_final_8.png)
+![cluster of release 1.2, make-signoff-8 at commit 3e8130c](runs/images/cluster_final_9.png)
 
-Release 1.2 (doc/release-1.2.rst) is commit 3e8130c. It is **not signed
-off**: no single `make signoff` of that commit has yet rebuilt both levels
-from a clean checkout and an empty build folder. Its figures below come from
-make-signoff-7, whose stages were built by several `make` runs of one clone
-at commits with the same inputs and kept by their content stamps
-(runs/make-signoff-6.rst and make-signoff-7.rst). In that run both levels
-gave `SIGNOFF PASS` and every own check passed.
+Release 1.2 (doc/release-1.2.rst) is commit 3e8130c, and it is **signed
+off**. One `make signoff` of that commit from a clean checkout and an empty
+build folder (runs/make-signoff-8.rst) gave `SIGNOFF PASS` at both levels,
+and every own check passed. `make handoff` wrote the hand-off views from
+that run's final databases. Every figure below comes from make-signoff-8.
 
-| target | limit | release 1.2, make-signoff-7 (3e8130c) | source |
+| target | limit | measured | source |
 |---|---|---|---|
-| placed cells, both levels | about 196,000 | 210,076 at placement (8 x 23,126 + 25,068), 237,988 routed (8 x 26,505 + 25,948) | stage summaries |
+| placed cells, both levels | about 196,000 | 210,076 at placement (8 x 23,126 + 25,068), 238,018 routed (8 x 26,505 + 25,978) | stage summaries |
 | tile sign-off | SIGNOFF PASS | PASS, 26 checks (lock not applicable in the clone) | tile sign-off |
 | tile setup at SS and hold, 5% OCV, routed | slack >= 0 | +2.53 ps, +9.61 ps | tile sign-off |
 | cluster sign-off | SIGNOFF PASS | PASS, 28 checks (lock not applicable in the clone) | cluster sign-off |
-| cluster setup at SS, all modes | slack >= 0 | +16.9 ps | cluster sign-off |
-| cluster hold at SS and FF, all modes | slack >= 0 | +5.6 ps (FF) | cluster sign-off |
-| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup +4.3 ps (func, capture, tiles_off at SS), shift_star +55.1 ps, shift_daisy +56.2 ps; hold +5.6 ps (FF) | make flat-timing |
-| SLVT share of cells | <= 32% | 13.82% at most | make slvt-share |
-| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.82%, VSS 2.02% | make ir-drop |
-| top's share of the drop at workload power | <= 1.6% | 1.46% (VDD_AO) | cluster sign-off (ir) |
+| cluster setup at SS, all modes | slack >= 0 | +22.5 ps | cluster sign-off |
+| cluster hold at SS and FF, all modes | slack >= 0 | +5.75 ps (shift modes, SS), +7.47 ps (FF) | cluster sign-off |
+| flat setup and hold across the hierarchy, every mode | slack >= 0 | setup +4.3 ps (func, capture, tiles_off at SS), shift_star +39.5 ps, shift_daisy +34.0 ps; hold +5.8 ps (shift modes, SS), +7.5 ps (FF) | make flat-timing |
+| SLVT share of cells | <= 32% | 13.82% at most (tile) | make slvt-share |
+| static IR drop per rail at 1.25 x workload power, both levels | <= 3% | VDD_C 1.79%, VDD_AO 1.81%, VSS 2.02% | make ir-drop |
+| top's share of the drop at workload power | <= 1.6% | 1.45% (VDD_AO) | cluster sign-off (ir) |
 | tile's share of the drop at workload power | <= 0.8% | 0.43% (VSS) | tile sign-off (ir) |
 | sustained throughput | 1000 results per 1000 cycles | 1000 | bench run `workload` |
 | clamp simulation | no unknown past a clamp | pass | make clamp-sim |
@@ -40,41 +38,44 @@ gave `SIGNOFF PASS` and every own check passed.
 | testbench on RTL and netlists | BENCH PASS | 17 runs on RTL, gatesim 24 of 24 at both levels | cluster and tile sign-off |
 | coverage | 90% lines and branches | 98.97% and 98.47% (cluster), 100% (tile) | cluster and tile sign-off |
 | mutants | 85% and 70% caught | 28/30 and 18/20 (cluster), 30/30 and 20/20 (tile) | cluster and tile sign-off |
-| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 36.9 ps, port skew 37.9 ps (clk), tile clock pins 15.1 ps apart at SS | cluster sign-off (clocks), final stage summary |
+| top clock | clock slew <= 60 ps at TT, port registers in the 45.45 ps window at SS | clock slew 37.0 ps, port skew 38.2 ps (clk), tile clock pins 14.6 ps apart at SS | cluster sign-off (clocks), final stage summary |
+
+The run took 3 h 51 min at 6 threads, and its largest process held
+22.2 GB.
 
 ## Status
 
 Closed: the specification and interface (doc/), the design review and its
 fixes, the RTL of both levels at full size (`DEPTH` 6), the reference model
 and testbench, the UPF, the constraints by mode at both levels, the flow of
-both levels from RTL to GDS with the top's three ECO rounds, and the
-project's own checks, each seen to fail on a bad input (runs/checks.rst).
-signoff/pending is empty.
+both levels from RTL to GDS with the top's three ECO rounds, the sign-off
+of both levels, the hand-off views, and the project's own checks, each seen
+to fail on a bad input (runs/checks.rst). No ECO script or patch of an
+earlier release's databases exists. signoff/pending is empty.
 
 Open:
 
-- The clean `make signoff` of release 1.2 that the sign-off claim needs.
-- Hand-off views. build/handoff is written by `make handoff`, which has
-  not been run on release 1.2's databases. The views that
-  doc/integration.rst describes are those of release 1.1.
-- `make cluster-modes` does not agree with sign-off (func -0.6 ps and hold
-  +0.2 ps at FF on make-signoff-7's final database, where sign-off read
-  +16.9 and +5.6 ps), because its one-corner sessions refer the clk ports to
-  another register. The flow's superset SDC also lacks the capture mode's
-  false path on the daisy window counter, so the flow times that counter at
+- `make cluster-modes` does not agree with sign-off (func setup +5.3 ps at
+  SS and shift hold +21.2 ps at SS on make-signoff-8's final database, where
+  sign-off read +22.5 and +5.75 ps), because its one-corner sessions refer
+  the clk ports to another register. The flow's superset SDC also lacks the capture
+  mode's false path on the daisy window counter, so the flow times that counter at
   the clk period. Sign-off's figures are the ones that count.
 - The top's route is not repeated exactly between builds. The marker stage
   routes again any net that the last ECO round leaves with a marker, and the
   first ECO round's route stops on DRT-1231 in some builds, which the make
   rule answers with up to four attempts.
-- The tile's Liberty views are written without derates and read tile inputs
-  up to 88 ps better than flat timing where the top drives a slow edge
-  (doc/integration.rst). Paths across the tile boundary are judged by the
-  flat timing check. The comparison (checks/flat_timing/boundary.tcl) has
-  not been run on release 1.2.
-- The AND gates that form the input unit's clock-gate enables are placed
-  about 139 um east of the west edge, so the paths from `wt_valid` and
-  `act_valid` run out and back.
+- The tile's Liberty views are written without derates, and
+  checks/flat_timing/boundary.tcl, run on make-signoff-8's databases
+  outside `make signoff`, fails: 89 of the worst endpoints differ from flat
+  timing by more than 5 ps, and the views read tile inputs up to 90 ps better
+  than flat timing where the top drives a slow edge (doc/integration.rst).
+  Paths across the tile boundary are judged by the flat timing check, which
+  passes.
+- In make-signoff-7's layout the AND gates that form the input unit's
+  clock-gate enables were placed about 139 um east of the west edge, so the
+  paths from `wt_valid` and `act_valid` ran out and back. Their place in
+  make-signoff-8's layout was not measured.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
@@ -96,10 +97,10 @@ ASAP7 platform of OpenROAD-flow-scripts in `$FLOW_HOME`.
 
 | command | what it does |
 |---|---|
-| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 3e8130c ran it in 8.4 minutes with an empty HOME, beside one ECO route |
+| `make ci` | the test command (`.ci/run` calls it): lock, the four-state reset check of the RTL, design, bench, mutants and coverage at both levels, the tile's flow through placement with its constraint, floorplan and scan-chain checks and `signoff run --early`, and the cluster's synthesis with `signoff run --early` against the placed tile's views. The top's own flow and its floorplan check run only in `make signoff`, because the top is placed against the routed tile. A clean clone of commit 87c860e ran it in 8.4 minutes with an empty HOME, beside the tile's clock tree |
 | `make tile-place`, `make cluster-place` | the flow of one level through placement |
 | `make tile-views`, `make tile-final-views` | the tile's LEF and Liberty views for the top, from the placed tile (build/tile/views) and from the routed tile (build/tile/views_final) |
-| `make signoff` | both levels to GDS with the top's three ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists. The tile's sign-off runs beside the top's flow, and the own checks beside the top's sign-off. Every step runs after a failing one, and the run ends with a table of stage times (about 6 hours, outside CI) |
+| `make signoff` | both levels to GDS with the top's three ECO rounds and its marker stage, `signoff run --record` on each, the top's floorplan check, its timing in each sign-off mode (`make cluster-modes`), and the project's own checks on the final netlists. The tile's sign-off runs beside the top's flow, and the own checks beside the top's sign-off. Every step runs after a failing one, and the run ends with a table of stage times (4 to 6 hours, outside CI) |
 | `make cluster-pre-eco` | the top's routed database finished and signed off in build/cluster/pre_eco, while its ECO runs |
 | `make handoff` | the hand-off views of both levels in build/handoff: GDS, netlists, SPEF, SDC, UPF, the tile's LEF and Liberty, and the cluster's LEF and Liberty |
 
