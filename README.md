@@ -72,10 +72,11 @@ Open:
   than flat timing where the top drives a slow edge (doc/integration.rst).
   Paths across the tile boundary are judged by the flat timing check, which
   passes.
-- In make-signoff-7's layout the AND gates that form the input unit's
-  clock-gate enables were placed about 139 um east of the west edge, so the
-  paths from `wt_valid` and `act_valid` ran out and back. Their place in
-  make-signoff-8's layout was not measured.
+- The AND gate that forms the input unit's weight-beat clock-gate enable
+  is placed 139 um east of the west edge in make-signoff-8's layout, and the
+  vector gate's enable comes back through buffers from beyond 126 um, so the
+  paths from `wt_valid` and `act_valid` run out and back across four
+  buffers each. Setup still holds there.
 - On a netlist the testbench's `daisy` run keeps every chain masked, so it
   checks the relay, windows and FAIL there but not chain data, which the
   scan shift simulation covers.
