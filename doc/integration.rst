@@ -55,8 +55,8 @@ cited by the short names of these run records:
        hand-off, views written by ``make handoff`` at b542950)
      - eacc62e
      - SIGNOFF PASS at both levels, own checks pass
-   * - release 1.2
-     - Make signoff at commit 3e8130c, make-signoff-8 (the clean run whose
+   * - make-signoff-8
+     - Make signoff at commit 3e8130c, release 1.2 (the clean run whose
        databases are handed off, views written by ``make handoff`` in the
        same clone)
      - 3e8130c
