@@ -7,8 +7,7 @@ on its final databases. The environment held an empty ``HOME`` and only
 ``PATH``, ``FLOW_HOME``, ``PDK_ROOT`` and ``TMPDIR``, at the pinned thread
 count (6). It started at 14:59:47 UTC and ended at 18:50:41 UTC, 3 h 51 min,
 with exit status 0, and ``make handoff`` ended at 18:51:30 with exit status
-0. Beside the tile's clock tree, CI ran once on another clone (8.4 min).
-The largest process held 22.2 GB (the top's first detailed route, 21.2 GB
+0. The largest process held 22.2 GB (the top's first detailed route, 21.2 GB
 in its own record) and the machine's peak was 29.3 GB at 18:26 UTC, during
 the top's sign-off and the own checks.
 
